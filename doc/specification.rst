@@ -1,0 +1,313 @@
+Sector processor specification
+==============================
+
+The sector processor finds track candidates for one phi sector of the outer tracker in one of its ten time slices. It is a hard macro of the trigger ASIC in sky130 (``sky130_fd_sc_hd``), clocked by ``clk`` at 112.224 MHz (8.91 ns), which is 14/5 of the 40.08 MHz bunch clock. An event comes every tenth crossing, so it lasts exactly 28 cycles, and the block takes a new event every 28 cycles without pause.
+
+What is seen at the ports and registers is in the interface document (``doc/interface.rst``), which also defines the function exactly. This document gives the structure that implements it, the timing of each step, and the sizes and margins that follow.
+
+Structure
+---------
+
+The design has two levels. The top level ``tsp`` holds the stub input stage, four road maps, four hit buffers, the vote broadcast, the readout, the register port, the reset synchronizers and the clock tree. The partition ``tsp_quarter`` finds roads in one quarter of the sector's phi0 range. It is hardened once and placed four times, as ``u_quarter0`` to ``u_quarter3``.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - ``tsp``
+     - top
+     - ports, instances, output register
+   * - ``tsp_input``
+     - top
+     - input register, event counter, strobe and parity checks, coarse bin
+   * - ``tsp_vote``
+     - top
+     - road-map lookup on port 1 and vote register, for one pair
+   * - ``tsp_hit_store``
+     - top
+     - hit-buffer writes and valid masks
+   * - ``tsp_merge``
+     - top
+     - candidate capture and streaming merge to five tracks
+   * - ``tsp_readout``
+     - top
+     - windows, hit-buffer readback, window compare, stub-word queue
+   * - ``tsp_record``
+     - top
+     - record formatter on ``trk_data`` and ``trk_valid``
+   * - ``tsp_config``
+     - top
+     - clk side of the register port: decode, road-map port 0, window table, ``cfg_`` bus, status
+   * - ``tsp_reg_port``
+     - top
+     - reg_clk side of the register port and its handshake crossing
+   * - ``tsp_quarter``
+     - partition
+     - vote input, bit arrays, majority, triplet, ghost removal, priority encoder, shift table
+   * - ``sram_512x32``, ``sram_256x32``
+     - wrappers
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` and ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - ``clock_gate``
+     - wrapper
+     - ``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``
+   * - ``reset_sync``
+     - wrapper
+     - reset synchronizer with two retiming stages
+   * - ``bit_sync``
+     - wrapper
+     - two-flop synchronizer of a level
+
+Sizing
+------
+
+The parameter ``PHI0_BINS`` (P) is the number of coarse phi0 bins per quarter, accepted from 8 to 20, planned 16. It is set in ``rtl/tsp_pkg.sv``. The value and the cell counts that decided it are in ``runs/``.
+
+Pipeline
+--------
+
+Cycles are counted as in the interface document: +n is n cycles after slot 27 of the event at the pins. A register "at +n" holds its value during cycle +n. For slot k the same steps come 27-k cycles earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Module
+     - Register at
+   * - Input register, event counter, parity check
+     - ``tsp_input``
+     - +1
+   * - Road-map address latched in the macro, data after the falling edge; coarse bin registered
+     - ``tsp_vote``
+     - +2
+   * - Vote register
+     - ``tsp_vote``
+     - +3
+   * - Vote wires, repeated, to all four partitions
+     - ``tsp``
+     - +4 (partition input register)
+   * - OR into the filling array
+     - ``tsp_quarter``
+     - +5
+   * - Majority, 7 of 8 layers with one-bin tolerance
+     - ``tsp_quarter``
+     - +6
+   * - Triplet confirmation, ghost output register
+     - ``tsp_quarter``
+     - +7
+   * - Ghost input register at the neighbor
+     - ``tsp_quarter``
+     - +8
+   * - Ghost removal and first priority-encoder stage
+     - ``tsp_quarter``
+     - +9
+   * - Candidates 1 to 5 on ``cand_valid`` and ``cand_data``, one a cycle
+     - ``tsp_quarter``
+     - +10 to +14
+   * - Candidate capture
+     - ``tsp_merge``
+     - +11 to +15
+   * - Streaming merge, tracks 0 to 4
+     - ``tsp_merge``
+     - +12 to +16
+   * - Readback of the j-th occupied slot, address latched in the four hit buffers
+     - ``tsp_readout``
+     - +16+j
+   * - Windows of the five tracks loaded into the bank of the event's parity
+     - ``tsp_readout``
+     - +17
+   * - Read data registered beside each hit buffer
+     - ``tsp_readout``
+     - +17+j
+   * - Window compare, 4 stubs against 5 tracks
+     - ``tsp_readout``
+     - +18+j
+   * - Record words on ``trk_data``
+     - ``tsp_record``
+     - +19 to +46
+
+The first track header therefore leaves at +20 against the limit of 22, and the last word at +46 against 56. The vote path from the road map to the partition input register is a single cycle of repeated wire. A register added anywhere before the merge moves the header and must be paid for inside this table.
+
+Top level
+---------
+
+Input stage
+~~~~~~~~~~~
+
+``tsp_input`` registers ``stub_data``, ``stub_valid`` and ``stub_strobe`` at +1 (for slot 27). It holds the event counter (slot 0 to 27), the running flag, the event slot (0 to 3, one step per event), and the event's flags. A stub is accepted when the block is running and ``L mod 2`` equals the slot's parity. The coarse bin ``floor(phi * 4P / 4096)`` is a multiplication by a constant and is registered at +2 beside the road-map lookup.
+
+Road maps and votes
+~~~~~~~~~~~~~~~~~~~
+
+Each pair p has its own ``tsp_vote`` and road map ``u_road_map<p>`` (``sram_512x32``). Port 1 reads ``{L[0], module, bend}`` of the pair's accepted stub every cycle. The macro latches the address at the rising edge and gives the data after the falling edge, so the read data has about half a cycle to the vote register. The vote register holds, at bits ``[44p+43:44p]`` of ``vote_data``: valid [43], layer [42:40], coarse bin [39:32] and the eight offsets [31:0]. ``vote_start`` marks the votes of slot 0. Both go unchanged to the four partitions.
+
+Port 0 of each road map serves the register port, through a local register stage beside the macro. A write whose address equals the pair's port-1 address in the same cycle, while that lookup is valid, is held for one cycle. The next lookup of the pair is of the other layer, so the held write cannot meet a lookup again.
+
+Hit buffers
+~~~~~~~~~~~
+
+Each accepted stub of pair p is written on port 0 of ``u_hit_buffer<p>`` (``sram_256x32``) at ``{event slot, slot}`` (2 and 6 bits), through a register stage beside the macro. A valid mask of 28 bits for each pair and event slot is kept in flip-flops and cleared when the event slot is taken again. Four event slots rotate and at most three events are live at once, so the writes and the readback never use the same address.
+
+Merge
+~~~~~
+
+``tsp_merge`` captures the five candidates of each quarter in the cycles +11 to +15. In each of the cycles +12 to +16 it takes the head of the four lists with the lowest key ``(b, g)`` and advances that list. A head is always captured before it is needed, because after k steps no list has given more than k candidates. It gives ``candidate_overflow`` from the quarters' ``more`` bits and from a sixth valid candidate.
+
+Readout
+~~~~~~~
+
+At +16 the readout takes the union of the event's four valid masks and reads the occupied slots in increasing order, one a cycle, on port 1 of all four hit buffers. The windows of the five tracks (a centre of 13 bits and a half width of 8 bits for each layer) are loaded at +17 into one of two banks chosen by the event's parity, because the next event loads its own windows while this one is still compared. The four stubs of a slot are compared with the five tracks in one cycle. Matches enter a queue in slot and pair order. The queue sends one word a cycle from +25 and drops what it cannot send by +46.
+
+Record
+~~~~~~
+
+``tsp_record`` drives the output register. It sends the event header at +19, the track headers from +20, and the queue's words from +25 to +46. ``trk_data`` is 0 when ``trk_valid`` is low.
+
+Partition
+---------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - clock tap
+   * - ``rst_n``
+     - 1
+     - in
+     - synchronous reset, active low, registered at the top
+   * - ``quarter_id``
+     - 2
+     - in
+     - static, the quarter's number
+   * - ``vote_data``
+     - 176
+     - in
+     - four votes, at +4 in the input register
+   * - ``vote_start``
+     - 1
+     - in
+     - with the votes of slot 0
+   * - ``cfg_write``
+     - 1
+     - in
+     - write strobe of the shift table
+   * - ``cfg_addr``
+     - 5
+     - in
+     - ``{quarter, Pt bin}``
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - write data
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - registered read data of ``cfg_addr``, 0 when its quarter is not ``quarter_id``
+   * - ``cand_valid``
+     - 1
+     - out
+     - a candidate in this cycle
+   * - ``cand_data``
+     - 17
+     - out
+     - ``more`` [16], layer mask [15:8], Pt bin [7:5], column [4:0]; 0 when ``cand_valid`` is low
+   * - ``ghost_a_in``, ``ghost_a_out``
+     - 16 each
+     - in, out
+     - confirmed roads to and from the vertical neighbor
+   * - ``ghost_b_in``, ``ghost_b_out``
+     - 16 each
+     - in, out
+     - confirmed roads to and from the horizontal neighbor
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 10, 10
+     - in, in, out
+     - scan, stitched by the flow
+
+Bit arrays
+~~~~~~~~~~
+
+Each partition keeps two arrays. Layers 0 to 2 have P+4 columns (-2 to P+1) and layers 3 to 7 have P+2 columns (-1 to P), each of 8 Pt bins. The array that fills is swapped at every ``vote_start``, and it is written instead of ORed in its first cycle, which clears it. The full array is read by the majority and the triplet steps and is not written again until the next swap. One clock gate per layer and array enables a layer's flip-flops only in the cycles in which it takes a vote or is cleared.
+
+The two extra columns of the seed layers let the triplet finder apply a shift of up to 2 at a column next to a boundary. The largest shift is therefore 2, and the register port limits every stored shift to -2 to +2.
+
+Ghost exchange
+~~~~~~~~~~~~~~
+
+Each partition sends its confirmed roads of the two columns next to each boundary and receives its neighbors'. Bits [7:0] carry the column next to the boundary and bits [15:8] the one after it, by Pt bin. Group A faces the vertical neighbor and group B the horizontal one. With the copies placed as in the floorplan, the lower neighbor (in phi) is on group A for odd quarters and on group B for even quarters. The top ties ``ghost_b_in`` of quarters 0 and 3 to 0, because they face the sector's edges there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Placement
+     - Group A faces
+     - Group B faces
+   * - 0
+     - R0, south-west
+     - quarter 1 (upper)
+     - sector edge
+   * - 1
+     - MX, north-west
+     - quarter 0 (lower)
+     - quarter 2 (upper)
+   * - 2
+     - R180, north-east
+     - quarter 3 (upper)
+     - quarter 1 (lower)
+   * - 3
+     - MY, south-east
+     - quarter 2 (lower)
+     - sector edge
+
+Priority encoder
+~~~~~~~~~~~~~~~~
+
+The kept roads form a vector of 8P bits ranked by ``b * P + c``. The encoder sends the lowest five set bits, one a cycle, with the road's layer mask. ``more`` is set on every candidate of an event with more than five kept roads in the quarter.
+
+Register port and crossings
+---------------------------
+
+``tsp_reg_port`` samples ``reg_req`` on ``reg_clk``. When it is armed and idle, it copies ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers and raises an internal request level. ``tsp_config`` takes that level through a ``bit_sync``, makes the access, holds the read data and the error bit, and raises an acknowledge level. ``tsp_reg_port`` takes that back through a ``bit_sync`` and drives ``reg_ack``, ``reg_rdata`` and ``reg_error``. Both levels return to 0 in the same way, so each side changes its held data only while the other does not sample it.
+
+Each side also passes its own synchronized reset state to the other through a ``bit_sync``. While the clk side is in reset, ``tsp_reg_port`` ends a transfer in progress, or a new one, with an error. After its own reset, ``tsp_reg_port`` is armed only once it has seen ``reg_req`` low.
+
+Resets and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Loads
+   * - ``clk``
+     - 8.91 ns
+     - south pin ``clk``
+     - all logic but the register port, the eight SRAMs, the four partitions
+   * - ``reg_clk``
+     - 50 ns, asynchronous to ``clk``
+     - south pin ``reg_clk``
+     - ``tsp_reg_port``
+
+``reset_sync`` takes an asynchronous reset into two flip-flops with an asynchronous clear, then through two more flip-flops without reset. All other logic resets synchronously from the last one. A reset assertion thus reaches the logic at a clock edge, two cycles after the synchronizer, and a flip-flop that samples the asynchronous transition has a full cycle to settle. These are the only flip-flops with an asynchronous reset. The output is held inactive while ``scan_en`` is 1, so a pattern shifted through the stages cannot reset the logic.
+
+The minimum reset length of 150 ns follows from the slowest receiver. The clk side's reset state must be seen by a ``bit_sync`` on ``reg_clk`` (two 50 ns periods, with one more for the sampling phase), so ``rst_n`` must last 3 ``reg_clk`` periods. ``reg_rst_n`` clears flops that a 50 ns clock updates, through 4 stages, and must likewise be seen by the clk side, so it also needs 3 ``reg_clk`` periods.
+
+Each partition gets a registered synchronous reset from the top. The road maps keep their contents through ``rst_n``, because their port-0 pins change only at clock edges.
+
+Modes
+~~~~~
+
+``func`` times ``clk`` at 8.91 ns and ``reg_clk`` at 50 ns. ``shift`` holds ``scan_en`` at 1 and both resets inactive, and times both clocks at 40 ns (25 MHz). Scan chains hold at most 450 flip-flops and never mix clocks. Each partition has 10 chains and the top 16, so the top's ports are ``scan_in[55:0]`` and ``scan_out[55:0]``, and partition q owns bits 10q to 10q+9. In ``func`` nobody observes ``scan_out``, so the ``func`` constraints give it a delay and a false path with that reason.
