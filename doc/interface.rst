@@ -237,7 +237,7 @@ Every event gives one record on ``trk_data`` while ``trk_valid`` is high. Words 
 
 The stub words of an event come in the order of their slot, and within a slot in the order of their pair. A stub word can leave no earlier than +25, no earlier than the cycle after the previous stub word of its event, and no earlier than its earliest cycle. The earliest cycle of a stub in slot k is +19+j, where j is the number of slots before k in the event that hold at least one accepted stub. A stub whose cycle would come after +46 is dropped, and the last word of the record (at +46) then has the flag ``truncated``. An event with no track sends no stub word.
 
-Note that a stub can be dropped only when the output is busy in every cycle from its earliest cycle to +46. A record that is not full can therefore still lose stubs when many slots are occupied and the matching stubs come late in the event, because their earliest cycle comes late. The largest number of stub words in one record is 22.
+Note that a stub can be dropped only when the output is busy in every cycle from the later of +25 and its earliest cycle to +46. A record that is not full can therefore still lose stubs when many slots are occupied and the matching stubs come late in the event, because their earliest cycle comes late. The largest number of stub words in one record is 22.
 
 The latency of the first track header is 20 cycles after slot 27 (the limit is 22), and the last word of a record leaves at +46 at the latest (the limit is 56).
 
@@ -379,7 +379,9 @@ Accesses that meet the pipeline
 Resets
 ------
 
-Both resets assert asynchronously and are released inside the block in step with their own clock. Each must be held low for at least 150 ns (17 ``clk`` cycles and 3 ``reg_clk`` cycles) with both clocks running. Both must be asserted at power-up.
+Both resets assert asynchronously into their synchronizers and reach the logic at edges of their own clock. Each must be held low for at least 150 ns (17 ``clk`` cycles and 3 ``reg_clk`` cycles) with both clocks running. Both must be asserted at power-up.
+
+Cycles after a release are counted in the clock of that reset. Cycle 0 is the cycle in which the reset rises, and cycle 1 begins at the next rising edge. A domain is in reset from 2 cycles after its reset falls (at most 3) until the end of cycle 3 after its reset rises. In simulation the release always meets the first edge, so these counts are exact there. In silicon a release that misses the first edge's recovery time adds one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +389,15 @@ Both resets assert asynchronously and are released inside the block in step with
    * - Event
      - Effect
    * - ``rst_n`` low
-     - Within 3 ``clk`` cycles ``trk_valid`` is low, and it stays low until the first record of an event that starts after the reset. Events in progress are lost. ``STATUS`` and ``EVENTS`` are cleared, the event number restarts at 0, and the block waits for the next ``stub_strobe``. The tables keep their contents. A register access that is in progress, or that starts while the ``clk`` domain is in reset, ends with ``reg_ack`` and ``reg_error`` high, and a write may or may not have taken effect.
+     - Within 3 ``clk`` cycles ``trk_valid`` is low, and it stays low until the first record of an event that starts after the reset. Events in progress are lost. ``STATUS`` and ``EVENTS`` are cleared, the event number restarts at 0, and the block waits for the next ``stub_strobe``. The tables keep their contents.
+   * - ``rst_n`` low during a register access
+     - The access ends either normally, with correct read data, or with ``reg_ack`` and ``reg_error`` high. An access that starts while the ``clk`` domain is in reset ends with ``reg_error`` high. A write that ends with an error may or may not have taken effect.
+   * - ``rst_n`` released
+     - Stubs and strobes at the pins up to cycle 3 after the release are ignored. The first ``stub_strobe`` in cycle 4 or later is slot 0 of the first event. A register access is answered with error until the ``clk`` domain's reset state has reached the ``reg_clk`` domain as ended, which takes at most 4 ``reg_clk`` cycles. Later accesses complete normally.
    * - ``reg_rst_n`` low
-     - ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0 while the reset lasts. An access in progress is cut, and a write may or may not have taken effect. The track-finding pipeline runs on without change.
-   * - First ``reg_clk`` cycle after ``reg_rst_n`` ends
-     - The port takes a request only after it has seen ``reg_req`` low. A request that is already high when the reset ends, or that rises in the first cycle after it, is answered with ``reg_ack`` and ``reg_error`` high and has no effect. You then lower ``reg_req`` and repeat the access.
-   * - First ``clk`` cycle after ``rst_n`` ends
-     - Stubs are ignored until the first ``stub_strobe``. A register access is answered with error until the ``clk`` domain's reset has reached the ``reg_clk`` domain as ended, which takes at most 4 ``reg_clk`` cycles; afterwards accesses complete normally.
+     - Within 3 ``reg_clk`` cycles ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0, and they stay 0 while the domain is in reset. An access that is in progress is cut, and a write may or may not have taken effect. An acknowledge can still complete an access normally in the first cycles of the reset. The track-finding pipeline runs on without change.
+   * - ``reg_rst_n`` released
+     - The port samples ``reg_req`` at every rising edge. The first sample that it acts on is the one taken at the end of cycle 3 after the release. If that sample is high, the request is answered with ``reg_ack`` and ``reg_error`` high and is not passed on. The port then waits for ``reg_req`` low. A request that rises in cycle 4 or later is served normally. You should therefore lower ``reg_req`` during the reset, repeat a write that was cut, and start the next access after cycle 3.
 
 Scan
 ----

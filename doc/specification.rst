@@ -135,7 +135,7 @@ Top level
 Input stage
 ~~~~~~~~~~~
 
-``tsp_input`` registers ``stub_data``, ``stub_valid`` and ``stub_strobe`` at +1 (for slot 27). It holds the event counter (slot 0 to 27), the running flag, the event slot (0 to 3, one step per event), and the event's flags. A stub is accepted when the block is running and ``L mod 2`` equals the slot's parity. The coarse bin ``floor(phi * 4P / 4096)`` is a multiplication by a constant and is registered at +2 beside the road-map lookup.
+``tsp_input`` registers ``stub_data``, ``stub_valid`` and ``stub_strobe`` at +1 (for slot 27). It holds the event counter (slot 0 to 27), the running flag, the event slot (0 to 3, one step per event), and the event's flags. A stub is accepted when the block is running and ``L mod 2`` equals the slot's parity. The strobe and valid bits of the input register reset synchronously, while its data bits have no reset. The first strobe that can start an event is therefore the one at the pins in cycle 4 after ``rst_n`` rises. The coarse bin ``floor(phi * 4P / 4096)`` is a multiplication by a constant and is registered at +2 beside the road-map lookup.
 
 Road maps and votes
 ~~~~~~~~~~~~~~~~~~~
@@ -278,7 +278,7 @@ The kept roads form a vector of 8P bits ranked by ``b * P + c``. The encoder sen
 Register port and crossings
 ---------------------------
 
-``tsp_reg_port`` samples ``reg_req`` on ``reg_clk``. When it is armed and idle, it copies ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers and raises an internal request level. ``tsp_config`` takes that level through a ``bit_sync``, makes the access, holds the read data and the error bit, and raises an acknowledge level. ``tsp_reg_port`` takes that back through a ``bit_sync`` and drives ``reg_ack``, ``reg_rdata`` and ``reg_error``. Both levels return to 0 in the same way, so each side changes its held data only while the other does not sample it.
+``tsp_reg_port`` samples ``reg_req`` on ``reg_clk``. When it is armed and idle, it copies ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers and raises an internal request level. ``tsp_config`` takes that level through a ``bit_sync``, makes the access, holds the read data and the error bit, and raises an acknowledge level. ``tsp_reg_port`` takes that back through a ``bit_sync`` and drives ``reg_ack``, ``reg_rdata`` and ``reg_error``. Both levels return to 0 in the same way, so each side changes its held data only while the other does not sample it. The held read data and error bit have no reset. A read that the clk side has finished when ``rst_n`` falls is therefore still taken correctly, although the reset clears the acknowledge level before the reg_clk side has seen the reset. The ``reg_req`` sample flop has no reset either, so the first sample that the port acts on after its own reset is a real one.
 
 Each side also passes its own synchronized reset state to the other through a ``bit_sync``. While the clk side is in reset, ``tsp_reg_port`` ends a transfer in progress, or a new one, with an error. After its own reset, ``tsp_reg_port`` is armed only once it has seen ``reg_req`` low.
 

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan and the requirements gave four more cases (S1 to S4). Each row gives the failing case, its severity, the fix in this design, and the test or run that covers it. Bench runs are named by their plusargs (``tb/tsp_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A track with stubs on layers 1, 3, 5 and 7 in slot 27 matches all four at the last compare, but only one word slot is left, so three are lost from a record that holds 7 of 28 words. The slot-27 compare had half a cycle after the falling-edge read.
+     - high
+     - The readback registers the read data beside each hit buffer and compares one cycle later. A match that cannot leave by +46 is dropped and sets ``truncated`` on the last word. A stub that matches several tracks is sent once with a track mask. S1 below then removes the loss of this case.
+     - ``test=review``: full slots 26 and 27 on all pairs matching one track, and a two-track event with matching stubs in slots 22 to 27, against the model
+   * - R2
+     - The next event registers its tracks while the readback of the current one still runs, so slots 22 to 27 are compared with a mix of both events' windows.
+     - medium
+     - The windows of the five tracks are loaded at +17 into a bank chosen by the event's parity and held until the event's last compare. The merge output feeds only the track headers.
+     - ``test=review``: back-to-back events with different tracks and matches in slots 22 to 27
+   * - R3
+     - In scan shift a 0 in a reset synchronizer's stage asserts the synchronized reset and clears every flop behind it, so chains lose their patterns.
+     - high
+     - Only the synchronizer flops have an asynchronous reset. All other logic resets synchronously, and the synchronizer's output is held inactive while ``scan_en`` is 1.
+     - scan shift simulation through every chain of the routed top with its four partitions (issue of the first full pass, not run yet)
+   * - R4
+     - A register write to a road-map word meets the lookup of the same word on the other port. The macro guarantees neither word, so a vote can carry arbitrary offsets.
+     - medium
+     - The write is held for one cycle when its address equals the pair's valid lookup address. The next lookup is of the other layer. The interface document gives the outcome (the lookup reads the old word).
+     - ``test=registers``: write sweep over the cycle of a lookup of the same word, then read back
+   * - R5
+     - The clk side has raised its acknowledge when ``rst_n`` asserts, and the reg_clk side completes the read with cleared data. An asynchronous clear of the road maps' port-0 drivers inside their setup window writes an unknown word.
+     - medium
+     - Synchronous reset everywhere but the synchronizers, each domain's reset state passed to the other, no acknowledge from a clk side in reset, and an error ending for a transfer that meets either reset.
+     - ``test=resets``: each reset alone in each cycle of a register transfer, at the minimum length, and an access in the first cycle after each reset ends
+   * - R6
+     - Road map 3's port 0 faces the die's north edge, where no region was planned, and the read-address pins are not in the channels.
+     - medium
+     - A north write strip of 80 um above road map 3, a local register stage at each port 0, and the read-address register at each channel's east end, reaching the macro through a 40 um gap.
+     - the placed and routed top, its layout picture and congestion map (``runs/``)
+   * - R7
+     - The clock trunk's path north is blocked by the east hit-buffer stack, and met5 cannot carry a northbound trunk.
+     - medium
+     - The clk pin sits in a lane between the keep-out and the east stack, and the trunk runs north on met4 in that lane, jogs east in the south band and goes up the vertical channel.
+     - the H-tree script's tap report at ss and ff, and the routed top with nothing in the keep-out below met5
+   * - R8
+     - Eight chains of 450 flops per partition overflow at ``PHI0_BINS`` = 20.
+     - low
+     - Ten chains per partition, and 56 scan ports at the top.
+     - the floorplan and scan check in CI (chain lengths)
+   * - R9
+     - 133 stub pins of pairs 0 and 1 do not fit the 120 um mouth of channel A.
+     - low
+     - Stub pins are spread along the west edge over the height of their pair's two road maps.
+     - the floorplan and scan check in CI (pin sides) and the routed top
+   * - R10
+     - ``scan_out`` has no budget in ``func``.
+     - low
+     - The ``func`` constraints give ``scan_out`` a delay and a false path, with the reason that the pins are observed only in scan shift.
+     - sign-off checks ``constrained`` and ``exceptions`` in ``func``
+   * - S1
+     - One track has its four even-layer stubs in slot 26 and its odd-layer stubs in slot 27. With slot k compared at +18+k, six of the eight are dropped from an almost empty record.
+     - high
+     - The readback reads only the slots that hold a stub, found from the valid masks, so the j-th occupied slot is compared at +18+j. The eight stubs leave at +25 to +32. What can still be lost is stated in the interface document ("Record").
+     - ``test=review``: the case as stated
+   * - S2
+     - A road-map write is moving into the port-0 registers when ``rst_n`` falls just before a clock edge. The synchronizer's output changes at an arbitrary point in the cycle, and the address and write-enable registers see the reset on different edges, so word 0 is overwritten.
+     - high
+     - Each reset synchronizer is followed by two flops without reset, and all other logic resets from the last one, so the assertion reaches the logic at a clock edge. The minimum reset length (150 ns) includes these cycles.
+     - ``test=resets``: road-map contents read back after a reset in each cycle of a write
+   * - S3
+     - A triplet shift of -2 at column 0 needs column -2, which a partition of P+2 columns does not store, so a real road at a quarter boundary is not confirmed.
+     - medium
+     - The largest shift is 2. The seed layers store columns -2 to P+1, and the register port limits every stored shift to -2 to +2.
+     - ``test=random``: tracks at every internal boundary with shifts of -2 and +2
+   * - S4
+     - A write reaches the road map, then ``rst_n`` ends the transfer with an error, although the word has changed. The plan's ports had no error signal.
+     - medium
+     - ``reg_error`` is added, valid with ``reg_ack``. An error on a write means that the write may or may not have taken effect and must be repeated.
+     - ``test=resets``: a reset in each cycle of a write transfer
+
+Review of the changes
+---------------------
+
+The changes S1 to S4 were read by a reviewer who had no part in them, with only the requirements and the two design documents. The findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clk side has finished a read when ``rst_n`` falls. Its synchronous reset clears the held read data before the reg_clk side has seen the reset state, so the host gets ``reg_rdata`` = 0 with ``reg_error`` low, or a mixture of bits.
+     - medium
+     - The held read data and error bit have no reset. The interface states that an access cut by ``rst_n`` ends either normally with correct data or with an error.
+     - ``test=resets``: ``rst_n`` in each ``clk`` cycle of a read, checked against both allowed endings
+   * - C2
+     - ``reg_ack`` stays high for most of a 150 ns ``reg_rst_n`` pulse, because the reset reaches the logic through the retiming flops, while the interface said the outputs are 0 while the reset lasts.
+     - low
+     - The interface gives the outputs as 0 within 3 ``reg_clk`` cycles of the reset.
+     - ``test=resets``
+   * - C3
+     - After ``reg_rst_n`` the arming rule depends on whether the ``reg_req`` sample flop is reset. With a reset it arms on the reset value and serves a request that was held through the reset.
+     - medium
+     - The sample flop has no reset. The interface gives the first sample that the port acts on (end of cycle 3 after the release) and the outcome for each cycle.
+     - ``test=resets``: a request raised in each of cycles 1 to 6 after the release
+   * - C4
+     - A strobe in the first cycle after ``rst_n`` rises is ignored, because the logic is still in reset, while the interface said that the first strobe after the reset starts the first event.
+     - medium
+     - The interface states that strobes up to cycle 3 after the release are ignored and that the first strobe in cycle 4 or later starts the first event. The input register's strobe and valid bits reset synchronously, which makes this exact.
+     - ``test=resets``: a strobe in each of cycles 1 to 6 after the release
+   * - C5
+     - The note on dropped stubs counted the cycles from a stub's earliest cycle, which can lie before +25, so a correct record with idle cycles before +25 contradicted it.
+     - low
+     - The note counts from the later of +25 and the earliest cycle.
+     - ``test=random``: truncated records with few tracks
