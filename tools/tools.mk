@@ -1,0 +1,63 @@
+# Tool commands
+
+# Synthesis of one level
+# Needs SYNTH_TOP, SYNTH_OUT, SYNTH_RTL, SYNTH_SDC, SYNTH_BLACKBOX and SYNTH_MACRO_LIBS in the environment.
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# Place and route, run on a Tcl script
+LAYOUT = laypnr -exit
+
+# Simulation, four-state, compiled and run at once
+SIMULATE = poppy sim --threads $(THREADS)
+
+# Simulation through Verilator's options
+VERILATE = poppy verilate
+
+# Equivalence of a synthesized netlist with its RTL
+# $(call prove_synthesis,FOLDER,TOP,CLOCKS) runs in the real folder behind the
+# build link, with its inputs one folder below, since the checker refuses both
+# a path through a link and inputs in its working folder.
+define prove_synthesis
+	@set -e; work=$$(realpath $1)/equiv; rm -rf $$work; mkdir -p $$work/in; \
+	cp $1/reference.v $1/reference.v.boxes $1/$2.v $$work/in/; \
+	cp -r $1/stages $$work/in/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/$2.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$2'"; \
+	  echo "verilog_design2_top: '$2'"; \
+	  echo "liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(SYNTH_MACRO_LIBS),, '$(lib)')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $3))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $$work/job.yaml; \
+	status=0; (cd $$work && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+	tail -5 $$work/run.log; echo "equivalence of $2: exit $$status"; exit $$status
+endef
+
+comma := ,
+space := $(subst ,, )
+
+# Tool versions for the record
+tool-versions:
+	@gatesyn --version 2>&1 | head -1
+	@laypnr -version 2>&1 | head -1
+	@poppy --version 2>&1 | head -1
+	@eqcheck --version 2>&1 | head -1
+
+.PHONY: tool-versions
+
+# Tools that the machine must provide
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools-present: all four found"
+
+.PHONY: tools-present
