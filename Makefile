@@ -1,0 +1,203 @@
+# Sector processor build
+
+# Machine
+THREADS ?= 6
+BUILD ?= build
+SYNTH_DIR = $(BUILD)/synth
+QUARTER = $(BUILD)/quarter
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_CORNER = ss_100C_1v60
+TYPICAL_CORNER = tt_025C_1v80
+FAST_CORNER = ff_n40C_1v95
+SLOW_LIB ?= $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+TYPICAL_LIB ?= $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(TYPICAL_CORNER).lib
+FAST_LIB ?= $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(FAST_CORNER).lib
+SRAM_LIBS ?= $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(SRAM_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# Cells that no step may use
+DONT_USE ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+            sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+# Synthesis also leaves out scan flops, since the flow swaps them in by location.
+SYNTH_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__sdf*
+
+export THREADS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB TYPICAL_LIB FAST_LIB DONT_USE SYNTH_DONT_USE SIGNOFF_SDC_DIR
+
+# Sources
+RTL_PACKAGE = rtl/tsp_pkg.sv
+RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+QUARTER_RTL ?= $(RTL_FILES)
+TOP_RTL ?= $(RTL_FILES)
+QUARTER_FUNC_SDC = constraints/tsp_quarter_func.sdc
+QUARTER_SHIFT_SDC = constraints/tsp_quarter_shift.sdc
+TOP_FUNC_SDC = constraints/tsp_func.sdc
+TOP_SHIFT_SDC = constraints/tsp_shift.sdc
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE all timing-quarter synth-quarter synth-top flow-quarter views-quarter picture-quarter check-quarter \
+        early-quarter equiv-synth-quarter equiv-synth-top clean-quarter clean-synth
+
+.DEFAULT_GOAL := all
+
+# Targets that all builds
+# Append a level's targets to FLOW_TARGETS before the rule for all at the end.
+FLOW_TARGETS = flow-quarter timing-quarter views-quarter picture-quarter check-quarter
+
+# Stamps
+# A stamp holds the hash of its inputs and of the named variables, and is
+# rewritten only when that hash changes, so stages redo on content, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(foreach var,$1,echo '$(var)=$($(var))';) sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Run a step with its log and record its time
+# $(call logged,LOG,NAME,COMMAND)
+define logged
+	@mkdir -p $(dir $1)
+	@echo "$2: started, log in $1"
+	@start=$$(date +%s); \
+	if $3 > $1 2>&1; then \
+	    echo "$2: done in $$(( $$(date +%s) - start )) s" | tee -a $(dir $1)../runtimes.txt; \
+	else \
+	    tail -20 $1; echo "$2: failed, see $1"; exit 1; \
+	fi
+endef
+
+# Synthesis of the partition
+$(SYNTH_DIR)/quarter/inputs.sha: $(QUARTER_RTL) tools/synth.tcl $(QUARTER_FUNC_SDC) FORCE
+	$(call stamp,SLOW_LIB TECH_LEF SC_LEF SYNTH_DONT_USE)
+
+$(SYNTH_DIR)/quarter/tsp_quarter.v: $(SYNTH_DIR)/quarter/inputs.sha
+	$(call logged,$(@D)/synth.log,synth-quarter,env SYNTH_TOP=tsp_quarter SYNTH_OUT=$(@D) \
+	    SYNTH_RTL="$(QUARTER_RTL)" SYNTH_SDC=$(QUARTER_FUNC_SDC) SYNTH_BLACKBOX= SYNTH_MACRO_LIBS= $(SYNTHESIS))
+	@grep -m1 -o "PHI0_BINS = [0-9]*" $(RTL_PACKAGE)
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
+
+synth-quarter: $(SYNTH_DIR)/quarter/tsp_quarter.v
+
+# Synthesis of the top, with the partition as a hardened block
+TOP_MACRO_LIBS = $(SRAM_LIBS) $(QUARTER)/views/tsp_quarter_$(SLOW_CORNER).lib
+
+$(SYNTH_DIR)/top/inputs.sha: $(TOP_RTL) tools/synth.tcl $(TOP_FUNC_SDC) $(TOP_MACRO_LIBS) FORCE
+	$(call stamp,SLOW_LIB TECH_LEF SC_LEF SYNTH_DONT_USE)
+
+$(SYNTH_DIR)/top/tsp.v: $(SYNTH_DIR)/top/inputs.sha
+	$(call logged,$(@D)/synth.log,synth-top,env SYNTH_TOP=tsp SYNTH_OUT=$(@D) \
+	    SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_BLACKBOX=tsp_quarter \
+	    SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" $(SYNTHESIS))
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
+
+synth-top: $(SYNTH_DIR)/top/tsp.v
+
+# Equivalence of the synthesized netlists
+equiv-synth-quarter: $(SYNTH_DIR)/quarter/tsp_quarter.v
+	$(call prove_synthesis,$(SYNTH_DIR)/quarter,tsp_quarter,clk)
+
+equiv-synth-top: SYNTH_MACRO_LIBS = $(TOP_MACRO_LIBS)
+equiv-synth-top: $(SYNTH_DIR)/top/tsp.v
+	$(call prove_synthesis,$(SYNTH_DIR)/top,tsp,clk reg_clk)
+
+# Layout stages
+# $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT,MORE_INPUTS) makes the target
+# STAGE-LEVEL, which runs SCRIPT on INPUT and leaves STAGE.odb and STAGE.def in
+# $(BUILD)/LEVEL/STAGE. The script finds STAGE_DIR, STAGE_INPUT, NETLIST,
+# FUNC_SDC and SHIFT_SDC in its environment, from the variables LEVEL_NETLIST,
+# LEVEL_FUNC_SDC and LEVEL_SHIFT_SDC, and any further NAME=VALUE words of
+# LEVEL_ENV. MORE_INPUTS are files whose content also reruns the stage.
+define layout_stage
+$(BUILD)/$1/$2/inputs.sha: $3 $4 $5 flow/settings.tcl FORCE
+	$$(call stamp,TECH_LEF SC_LEF SLOW_LIB DONT_USE)
+
+$(BUILD)/$1/$2/$2.odb: $(BUILD)/$1/$2/inputs.sha
+	$$(call logged,$$(@D)/$2.log,$2-$1,env STAGE_DIR=$$(@D) STAGE_INPUT=$3 \
+	    NETLIST=$$($1_NETLIST) FUNC_SDC=$$($1_FUNC_SDC) SHIFT_SDC=$$($1_SHIFT_SDC) $$($1_ENV) $$(LAYOUT) $4)
+
+$2-$1: $(BUILD)/$1/$2/$2.odb
+.PHONY: $2-$1
+endef
+
+quarter_NETLIST = $(SYNTH_DIR)/quarter/tsp_quarter.v
+quarter_FUNC_SDC = $(QUARTER_FUNC_SDC)
+quarter_SHIFT_SDC = $(QUARTER_SHIFT_SDC)
+QUARTER_SDC = $(QUARTER_FUNC_SDC) $(QUARTER_SHIFT_SDC)
+
+$(eval $(call layout_stage,quarter,floorplan,$(quarter_NETLIST),flow/quarter_floorplan.tcl,$(QUARTER_SDC)))
+$(eval $(call layout_stage,quarter,pdn,$(QUARTER)/floorplan/floorplan.odb,flow/quarter_pdn.tcl))
+$(eval $(call layout_stage,quarter,scan,$(QUARTER)/pdn/pdn.odb,flow/quarter_scan.tcl,flow/scan.tcl))
+$(eval $(call layout_stage,quarter,place,$(QUARTER)/scan/scan.odb,flow/quarter_place.tcl,flow/scan.tcl flow/report_timing.tcl $(QUARTER_SDC)))
+
+flow-quarter: place-quarter
+
+# Views of the placed partition, one corner per session
+QUARTER_VIEWS = $(QUARTER)/views/tsp_quarter.lef \
+                $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(QUARTER)/views/tsp_quarter_$(corner).lib)
+
+$(QUARTER)/views/abstract.sha: $(QUARTER)/place/place.odb flow/quarter_abstract.tcl flow/settings.tcl FORCE
+	$(call stamp,TECH_LEF SC_LEF)
+
+$(QUARTER)/views/tsp_quarter.lef: $(QUARTER)/views/abstract.sha
+	$(call logged,$(@D)/abstract.log,abstract-quarter,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER)/place/place.odb \
+	    $(LAYOUT) flow/quarter_abstract.tcl)
+
+$(QUARTER)/views/model_%.sha: $(QUARTER)/place/place.odb flow/quarter_timing_model.tcl flow/settings.tcl $(QUARTER_FUNC_SDC) FORCE
+	$(call stamp,TECH_LEF SC_LEF CELL_LIB_DIR)
+
+$(QUARTER)/views/tsp_quarter_%.lib: $(QUARTER)/views/model_%.sha
+	$(call logged,$(@D)/model_$*.log,model-quarter-$*,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER)/place/place.odb \
+	    CORNER=$* CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib FUNC_SDC=$(QUARTER_FUNC_SDC) \
+	    $(LAYOUT) flow/quarter_timing_model.tcl)
+
+views-quarter: $(QUARTER_VIEWS)
+
+# Timing of the placed partition in each mode, at the slow corner and for hold at the fast one
+QUARTER_TIMING = func_$(SLOW_CORNER) shift_$(SLOW_CORNER) func_$(FAST_CORNER) shift_$(FAST_CORNER)
+
+$(QUARTER)/timing/%.summary: $(QUARTER)/place/place.odb flow/quarter_timing.tcl flow/report_timing.tcl $(QUARTER_SDC)
+	$(call logged,$(@D)/$*.log,timing-quarter-$*,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER)/place/place.odb \
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) \
+	    MODE_SDC=constraints/tsp_quarter_$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*).lib \
+	    $(LAYOUT) flow/quarter_timing.tcl)
+
+timing-quarter: $(foreach run,$(QUARTER_TIMING),$(QUARTER)/timing/$(run).summary)
+	@for run in $(QUARTER_TIMING); do echo "$$run:"; sed 's/^/    /' $(QUARTER)/timing/$$run.summary; done
+
+# Picture of the placed partition
+$(QUARTER)/quarter_placed.png: $(QUARTER)/place/place.odb flow/picture.tcl
+	env PICTURE_DEF=$(QUARTER)/place/place.def PICTURE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(QUARTER)/picture.log 2>&1
+
+picture-quarter: $(QUARTER)/quarter_placed.png
+
+# Floorplan and scan targets of the placed partition
+check-quarter: $(QUARTER)/place/place.odb
+	env CHECK_LEVEL=quarter CHECK_START_DEF=$(QUARTER)/scan/scan.def CHECK_DEF=$(QUARTER)/place/place.def \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Early sign-off of the placed partition
+early-quarter: $(QUARTER)/place/place.odb
+	@if [ -f signoff/tsp_quarter.toml ]; then \
+	    signoff run signoff/tsp_quarter.toml --early $(QUARTER)/place/place.def --out $(BUILD)/signoff_early_quarter; \
+	else \
+	    echo "early-quarter: signoff/tsp_quarter.toml is missing"; exit 1; \
+	fi
+
+clean-quarter:
+	rm -rf $(QUARTER)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)/quarter $(SYNTH_DIR)/top
+
+all: $(FLOW_TARGETS)

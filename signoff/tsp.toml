@@ -1,0 +1,36 @@
+# Sector processor top level: sign-off configuration
+include = "signoff/tsp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/top/tsp.v"
+def = "build/tsp/final/tsp.def"
+gds = "build/tsp/final/tsp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsp_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "tsp_quarter"
+lef = "build/quarter/views/tsp_quarter.lef"
+gds = "build/quarter/final/tsp_quarter.gds"
+lib = { slow = "build/quarter/views/tsp_quarter_ss_100C_1v60.lib", typical = "build/quarter/views/tsp_quarter_tt_025C_1v80.lib", fast = "build/quarter/views/tsp_quarter_ff_n40C_1v95.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched by location in the layout flow"
