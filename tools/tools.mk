@@ -7,6 +7,10 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Place and route, run on a Tcl script
 LAYOUT = laypnr -exit
 
+# Options of the place and route tool that the layout scripts take from procs
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # Simulation, four-state, compiled and run at once
 SIMULATE = poppy sim --threads $(THREADS)
 
