@@ -45,6 +45,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all timing-quarter synth-quarter synth-top flow-quarter views-quarter picture-quarter check-quarter \
+        final-quarter gds-quarter \
         early-quarter equiv-synth-quarter equiv-synth-top clean-quarter clean-synth
 
 .DEFAULT_GOAL := all
@@ -136,28 +137,77 @@ QUARTER_SDC = $(QUARTER_FUNC_SDC) $(QUARTER_SHIFT_SDC)
 $(eval $(call layout_stage,quarter,floorplan,$(quarter_NETLIST),flow/quarter_floorplan.tcl,$(QUARTER_SDC)))
 $(eval $(call layout_stage,quarter,pdn,$(QUARTER)/floorplan/floorplan.odb,flow/quarter_pdn.tcl))
 $(eval $(call layout_stage,quarter,scan,$(QUARTER)/pdn/pdn.odb,flow/quarter_scan.tcl,flow/scan.tcl))
-$(eval $(call layout_stage,quarter,place,$(QUARTER)/scan/scan.odb,flow/quarter_place.tcl,flow/scan.tcl flow/report_timing.tcl $(QUARTER_SDC)))
+$(eval $(call layout_stage,quarter,place,$(QUARTER)/scan/scan.odb,flow/quarter_place.tcl,$(LAYOUT_HOOKS) flow/scan.tcl flow/report_timing.tcl $(QUARTER_SDC)))
+$(eval $(call layout_stage,quarter,cts,$(QUARTER)/place/place.odb,flow/quarter_cts.tcl,flow/quarter_load.tcl $(LAYOUT_HOOKS) $(QUARTER_SDC)))
+$(eval $(call layout_stage,quarter,route,$(QUARTER)/cts/cts.odb,flow/quarter_route.tcl,flow/quarter_load.tcl $(LAYOUT_HOOKS) $(QUARTER_SDC)))
 
-flow-quarter: place-quarter
+# Final database of the partition, with fillers, as sign-off reads it
+QUARTER_FINAL = $(QUARTER)/final/tsp_quarter
 
-# Views of the placed partition, one corner per session
+$(QUARTER)/final/inputs.sha: $(QUARTER)/route/route.odb flow/quarter_final.tcl flow/settings.tcl $(LAYOUT_HOOKS) FORCE
+	$(call stamp,TECH_LEF SC_LEF SLOW_LIB)
+
+$(QUARTER_FINAL).odb: $(QUARTER)/final/inputs.sha
+	$(call logged,$(@D)/final.log,final-quarter,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER)/route/route.odb \
+	    $(LAYOUT) flow/quarter_final.tcl)
+
+$(QUARTER_FINAL).def: $(QUARTER_FINAL).odb
+
+# Timing of the routed partition in each mode and corner, on extracted wires
+RC_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+QUARTER_ROUTED_TIMING = func_$(SLOW_CORNER) shift_$(SLOW_CORNER) func_$(FAST_CORNER) shift_$(FAST_CORNER)
+
+$(QUARTER)/final/%.summary: $(QUARTER_FINAL).odb flow/quarter_routed_timing.tcl flow/quarter_clock_report.tcl flow/settings.tcl \
+                            flow/report_timing.tcl $(QUARTER_SDC)
+	$(call logged,$(@D)/$*.log,timing-routed-quarter-$*,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER_FINAL).odb \
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) \
+	    MODE_SDC=constraints/tsp_quarter_$(word 1,$(subst _, ,$*)).sdc \
+	    CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*).lib \
+	    RC_RULES_DIR=$(RC_RULES_DIR) $(LAYOUT) flow/quarter_routed_timing.tcl)
+
+final-quarter: $(foreach run,$(QUARTER_ROUTED_TIMING),$(QUARTER)/final/$(run).summary)
+	@for run in $(QUARTER_ROUTED_TIMING); do echo "$$run:"; sed 's/^/    /' $(QUARTER)/final/$$run.summary; \
+	    echo "    limit violations $$(cat $(QUARTER)/final/$$run.limits.rpt $(QUARTER)/final/$$run.held_limits.rpt | grep -c VIOLATED)"; done
+	@grep -h "^clock report" $(QUARTER)/final/func_*.log
+	@sed 's/^/route: /' $(QUARTER)/route/route.txt
+	@sed 's/^/final: /' $(QUARTER)/final/layout.txt
+	@awk '$$NF < 0 {print "final-quarter: negative slack in " FILENAME; failed = 1} END {exit failed}' \
+	    $(foreach run,$(QUARTER_ROUTED_TIMING),$(QUARTER)/final/$(run).summary)
+	@status=0; grep -q VIOLATED $(foreach run,$(QUARTER_ROUTED_TIMING),$(QUARTER)/final/$(run).limits.rpt \
+	    $(QUARTER)/final/$(run).held_limits.rpt) || status=$$?; \
+	    [ $$status -eq 1 ] || { echo "final-quarter: slew, capacitance or fanout violations, or a report is missing"; exit 1; }
+	@awk '$$2 != 0 {print "final-quarter: routing " $$1 " is " $$2; failed = 1} END {exit failed}' $(QUARTER)/route/route.txt
+	@awk '/^hold cells/ && $$6 >= 2 {print "final-quarter: hold cells take " $$6 "% of the cell area"; failed = 1} END {exit failed}' \
+	    $(QUARTER)/final/layout.txt
+
+# GDS of the partition, with its pins drawn on the metal layers
+$(QUARTER_FINAL).gds: $(QUARTER_FINAL).def flow/gds_merge.py
+	$(call logged,$(@D)/gds.log,gds-quarter,klayout -zz -r flow/gds_merge.py -rd def_file=$(QUARTER_FINAL).def \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF)" -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds)" \
+	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd out_file=$@ -rd copy_pins=1)
+
+gds-quarter: $(QUARTER_FINAL).gds
+
+flow-quarter: final-quarter gds-quarter
+
+# Views of the routed partition, one corner per session
 QUARTER_VIEWS = $(QUARTER)/views/tsp_quarter.lef \
                 $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(QUARTER)/views/tsp_quarter_$(corner).lib)
 
-$(QUARTER)/views/abstract.sha: $(QUARTER)/place/place.odb flow/quarter_abstract.tcl flow/settings.tcl FORCE
+$(QUARTER)/views/abstract.sha: $(QUARTER_FINAL).odb flow/quarter_abstract.tcl flow/settings.tcl FORCE
 	$(call stamp,TECH_LEF SC_LEF)
 
 $(QUARTER)/views/tsp_quarter.lef: $(QUARTER)/views/abstract.sha
-	$(call logged,$(@D)/abstract.log,abstract-quarter,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER)/place/place.odb \
+	$(call logged,$(@D)/abstract.log,abstract-quarter,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER_FINAL).odb \
 	    $(LAYOUT) flow/quarter_abstract.tcl)
 
-$(QUARTER)/views/model_%.sha: $(QUARTER)/place/place.odb flow/quarter_timing_model.tcl flow/settings.tcl $(QUARTER_FUNC_SDC) FORCE
-	$(call stamp,TECH_LEF SC_LEF CELL_LIB_DIR)
+$(QUARTER)/views/model_%.sha: $(QUARTER_FINAL).odb flow/quarter_timing_model.tcl flow/settings.tcl $(QUARTER_FUNC_SDC) FORCE
+	$(call stamp,TECH_LEF SC_LEF CELL_LIB_DIR RC_RULES_DIR)
 
 $(QUARTER)/views/tsp_quarter_%.lib: $(QUARTER)/views/model_%.sha
-	$(call logged,$(@D)/model_$*.log,model-quarter-$*,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER)/place/place.odb \
+	$(call logged,$(@D)/model_$*.log,model-quarter-$*,env STAGE_DIR=$(@D) STAGE_INPUT=$(QUARTER_FINAL).odb \
 	    CORNER=$* CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib FUNC_SDC=$(QUARTER_FUNC_SDC) \
-	    $(LAYOUT) flow/quarter_timing_model.tcl)
+	    RC_RULES_DIR=$(RC_RULES_DIR) $(LAYOUT) flow/quarter_timing_model.tcl)
 
 views-quarter: $(QUARTER_VIEWS)
 
@@ -179,7 +229,12 @@ $(QUARTER)/quarter_placed.png: $(QUARTER)/place/place.odb flow/picture.tcl
 	env PICTURE_DEF=$(QUARTER)/place/place.def PICTURE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(QUARTER)/picture.log 2>&1
 
-picture-quarter: $(QUARTER)/quarter_placed.png
+# Picture of the routed partition
+$(QUARTER)/quarter_routed.png: $(QUARTER_FINAL).def flow/picture.tcl
+	env PICTURE_DEF=$(QUARTER_FINAL).def PICTURE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(QUARTER)/picture_routed.log 2>&1
+
+picture-quarter: $(QUARTER)/quarter_placed.png $(QUARTER)/quarter_routed.png
 
 # Floorplan and scan targets of the placed partition
 check-quarter: $(QUARTER)/place/place.odb
@@ -199,5 +254,8 @@ clean-quarter:
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)/quarter $(SYNTH_DIR)/top
+
+# Top level
+include flow/tsp.mk
 
 all: $(FLOW_TARGETS)

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/scan.tcl
+source $env(LAYOUT_HOOKS)
 set out $env(STAGE_DIR)
 file mkdir $out
 
@@ -34,7 +35,7 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 
 # Repair slew and load, with the tree of the scan enable
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[repair_design_options]
 
 # Legalize
 detailed_placement

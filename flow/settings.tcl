@@ -30,6 +30,29 @@ set quarter_chain_limit 450
 # Placement
 set place_density 0.70
 
+# Clock tree of the partition
+# The skew bound keeps every port register well inside the 2% of the period
+# that the port budgets allow it off the mean arrival.
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set quarter_clock_max_skew 0.10
+
+# Timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.08
+set tie_cell sky130_fd_sc_hd__conb_1
+
 # Routing of the partition
 set quarter_min_layer met1
 set quarter_max_layer met4
+set quarter_clock_min_layer met3
+# Global routing keeps the full capacity of every layer. At this utilization a
+# cut of 0.1 on each layer already left edges over capacity, and detailed
+# routing takes under a minute without one.
+set route_adjustment 0.0
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Extraction rules by corner, as sign-off reads them
+set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}

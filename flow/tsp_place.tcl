@@ -1,6 +1,7 @@
 # Top-level placement
 
 source [file join [file dirname [file normalize [info script]]] tsp_load.tcl]
+source $env(LAYOUT_HOOKS)
 set results_dir [setting STAGE_DIR [stage_dir place]]
 file mkdir $results_dir
 
@@ -114,7 +115,7 @@ global_placement -timing_driven -routability_driven -density $top_place_density 
 
 # Repair slew and load, with the tree of the scan enable
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[repair_design_options]
 
 # Legalize
 detailed_placement

@@ -71,3 +71,12 @@ against = "mean"
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
+
+# The partition's bench is the top's, which holds the SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
