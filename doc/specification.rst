@@ -114,9 +114,9 @@ Cycles are counted as in the interface document: +n is n cycles after slot 27 of
    * - Readback of the j-th occupied slot, address latched in the four hit buffers
      - ``tsp_readout``
      - +16+j
-   * - Windows of the five tracks loaded into the bank of the event's parity
+   * - Windows of track t loaded into the bank of the event's parity
      - ``tsp_readout``
-     - +17
+     - +13+t
    * - Read data registered beside each hit buffer
      - ``tsp_readout``
      - +17+j
@@ -157,7 +157,7 @@ Merge
 Readout
 ~~~~~~~
 
-At +16 the readout takes the union of the event's four valid masks and reads the occupied slots in increasing order, one a cycle, on port 1 of all four hit buffers. The windows of the five tracks (a centre of 13 bits and a half width of 8 bits for each layer) are loaded at +17 into one of two banks chosen by the event's parity, because the next event loads its own windows while this one is still compared. The four stubs of a slot are compared with the five tracks in one cycle. Matches enter a queue in slot and pair order. The queue sends one word a cycle from +25 and drops what it cannot send by +46.
+The readout takes the union of the event's four valid masks and reads the occupied slots in increasing order, one a cycle, on port 1 of all four hit buffers, with the first address latched at +16. The window of track t (a centre of 14 bits and a half width of 8 bits for each layer) is loaded at +13+t, as the merge gives the track, into one of two banks chosen by the event's parity, because the next event loads its own windows while this one is still compared. The centre needs 14 bits because ``phi_ref`` plus the largest offset reaches 6142. The four stubs of a slot are compared with the five tracks in one cycle. An event without a track reads nothing back. Matches enter a queue in slot and pair order. The queue sends one word a cycle from +25 and drops what it cannot send by +46.
 
 Record
 ~~~~~~
@@ -280,7 +280,7 @@ Register port and crossings
 
 ``tsp_reg_port`` samples ``reg_req`` on ``reg_clk``. When it is armed and idle, it copies ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers and raises an internal request level. ``tsp_config`` takes that level through a ``bit_sync``, makes the access, holds the read data and the error bit, and raises an acknowledge level. ``tsp_reg_port`` takes that back through a ``bit_sync`` and drives ``reg_ack``, ``reg_rdata`` and ``reg_error``. Both levels return to 0 in the same way, so each side changes its held data only while the other does not sample it. The held read data and error bit have no reset. A read that the clk side has finished when ``rst_n`` falls is therefore still taken correctly, although the reset clears the acknowledge level before the reg_clk side has seen the reset. The ``reg_req`` sample flop has no reset either, so the first sample that the port acts on after its own reset is a real one.
 
-Each side also passes its own synchronized reset state to the other through a ``bit_sync``. While the clk side is in reset, ``tsp_reg_port`` ends a transfer in progress, or a new one, with an error. After its own reset, ``tsp_reg_port`` is armed only once it has seen ``reg_req`` low.
+Each side also passes its own reset state to the other through a ``bit_sync``. The state is taken from the last asynchronously cleared stage of the side's ``reset_sync``, which clears as soon as the reset asserts, so the other side learns of the reset before the logic behind it is cleared. While the clk side is in reset, ``tsp_reg_port`` ends a transfer in progress, or a new one, with an error. After its own reset, ``tsp_reg_port`` is armed only once it has seen ``reg_req`` low.
 
 Resets and clocks
 -----------------
