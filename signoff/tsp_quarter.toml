@@ -80,3 +80,19 @@ model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# Unused bits of the shift-table word
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[3]", "cfg_rdata[7]", "cfg_rdata[11]", "cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "a shift-table word holds three 3-bit fields at [2:0], [6:4] and [10:8], and the other bits read 0 (doc/interface.rst, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[3]", "cfg_wdata[7]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "a shift-table write ignores the bits outside the three 3-bit fields (doc/interface.rst, Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["cand_data[4]"]
+reason = "the column field has 5 bits for PHI0_BINS up to 20, and at PHI0_BINS = 16 a column is below 16"

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that decided something. The record named in the last column gives the failing paths or report lines, the cause and the fix. Slacks are in ns at ``ss_100C_1v60`` for setup and ``ff_n40C_1v95`` for hold, overflow is in global-route edges or tracks as the record says, and area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Trial synthesis, P = 8 to 20
+     - partition
+     - synthesis
+     - +0.12 (P = 16)
+     - 0
+     -
+     -
+     -
+     - 165,670
+     - ``trial_synthesis.rst``
+   * - First placement
+     - partition
+     - placement
+     - -0.174
+     -
+     - -0.458 (ghost inputs, before repair)
+     - 0
+     -
+     -
+     - ``trial_synthesis.rst``
+   * - First route and sign-off
+     - partition
+     - GDS, sign-off without function
+     - +0.494
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 212,954
+     - ``quarter_first_signoff.rst``
+   * - Trial top placement
+     - top
+     - placement
+     - -1.05
+     - -7.93
+     - +0.36 (ideal clocks)
+     - 47,042 tracks
+     -
+     - 444,000
+     - ``tsp_placement.rst``
