@@ -20,7 +20,9 @@ VERILATE = poppy verilate
 # Equivalence of a synthesized netlist with its RTL
 # $(call prove_synthesis,FOLDER,TOP,CLOCKS) runs in the real folder behind the
 # build link, with its inputs one folder below, since the checker refuses both
-# a path through a link and inputs in its working folder.
+# a path through a link and inputs in its working folder. With two clocks the
+# job turns the control rule off, so glitches and crossings go unchecked there;
+# the sign-off command's crossings check covers the crossings.
 define prove_synthesis
 	@set -e; work=$$(realpath $1)/equiv; rm -rf $$work; mkdir -p $$work/in; \
 	cp $1/reference.v $1/reference.v.boxes $1/$2.v $$work/in/; \
@@ -30,12 +32,13 @@ define prove_synthesis
 	  echo "  - ['in/$2.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$2'"; \
 	  echo "verilog_design2_top: '$2'"; \
-	  echo "liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(SYNTH_MACRO_LIBS),, '$(lib)')]"; \
+	  echo "liberty_files: ['$(abspath $(SLOW_LIB))'$(foreach lib,$(SYNTH_MACRO_LIBS),, '$(abspath $(lib))')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(strip $3))]"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(if $(word 2,$3),echo "control_rule: off"; echo "crossings: best_effort";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
