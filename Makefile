@@ -258,4 +258,10 @@ clean-synth:
 # Top level
 include flow/tsp.mk
 
+# Continuous integration, the README's test command
+ci:
+	scripts/ci.sh
+
+.PHONY: ci
+
 all: $(FLOW_TARGETS)

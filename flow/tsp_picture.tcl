@@ -25,7 +25,7 @@ proc draw_layout {} {
         gui::select_marker_category $::markers
     }
     gui::fit
-    save_image -width 2000 $::image_file
+    save_image -width [setting PICTURE_WIDTH 2000] $::image_file
 }
 gui::show draw_layout false
 puts "Picture: $image_file"
