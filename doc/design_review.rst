@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A register write to a road-map word meets the lookup of the same word on the other port. The macro guarantees neither word, so a vote can carry arbitrary offsets.
      - medium
      - The write is held for one cycle when its address equals the pair's valid lookup address. The next lookup is of the other layer. The interface document gives the outcome (the lookup reads the old word).
-     - ``test=registers``: write sweep over the cycle of a lookup of the same word, then read back
+     - ``test=regs``: write sweep over the cycle of a lookup of the same word, then read back
    * - R5
      - The clk side has raised its acknowledge when ``rst_n`` asserts, and the reg_clk side completes the read with cleared data. An asynchronous clear of the road maps' port-0 drivers inside their setup window writes an unknown word.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A road-map write is moving into the port-0 registers when ``rst_n`` falls just before a clock edge. The synchronizer's output changes at an arbitrary point in the cycle, and the address and write-enable registers see the reset on different edges, so word 0 is overwritten.
      - high
      - Each reset synchronizer is followed by two flops without reset, and all other logic resets from the last one, so the assertion reaches the logic at a clock edge. The minimum reset length (150 ns) includes these cycles.
-     - ``test=resets``: road-map contents read back after a reset in each cycle of a write
+     - ``test=resets``, phase 5: ``rst_n`` in each ``clk`` cycle of a register transfer, against the outcomes of the interface document. A read-back of word 0 after each case is not part of the bench yet (``signoff/pending``, ``bench_release_cycles``).
    * - S3
      - A triplet shift of -2 at column 0 needs column -2, which a partition of P+2 columns does not store, so a real road at a quarter boundary is not confirmed.
      - medium
@@ -101,7 +101,7 @@ The changes S1 to S4 were read by a reviewer who had no part in them, with only 
      - The clk side has finished a read when ``rst_n`` falls. Its synchronous reset clears the held read data before the reg_clk side has seen the reset state, so the host gets ``reg_rdata`` = 0 with ``reg_error`` low, or a mixture of bits.
      - medium
      - The held read data and error bit have no reset. The interface states that an access cut by ``rst_n`` ends either normally with correct data or with an error.
-     - ``test=resets``: ``rst_n`` in each ``clk`` cycle of a read, checked against both allowed endings
+     - ``test=resets``, phase 5: ``rst_n`` in each ``clk`` cycle of a transfer
    * - C2
      - ``reg_ack`` stays high for most of a 150 ns ``reg_rst_n`` pulse, because the reset reaches the logic through the retiming flops, while the interface said the outputs are 0 while the reset lasts.
      - low
@@ -111,12 +111,12 @@ The changes S1 to S4 were read by a reviewer who had no part in them, with only 
      - After ``reg_rst_n`` the arming rule depends on whether the ``reg_req`` sample flop is reset. With a reset it arms on the reset value and serves a request that was held through the reset.
      - medium
      - The sample flop has no reset. The interface gives the first sample that the port acts on (end of cycle 3 after the release) and the outcome for each cycle.
-     - ``test=resets``: a request raised in each of cycles 1 to 6 after the release
+     - ``test=resets``, phase 3: an access in the first cycle after each reset ends. A request in each of cycles 1 to 6 after the release is not tested yet (``signoff/pending``, ``bench_release_cycles``).
    * - C4
      - A strobe in the first cycle after ``rst_n`` rises is ignored, because the logic is still in reset, while the interface said that the first strobe after the reset starts the first event.
      - medium
      - The interface states that strobes up to cycle 3 after the release are ignored and that the first strobe in cycle 4 or later starts the first event. The input register's strobe and valid bits reset synchronously, which makes this exact.
-     - ``test=resets``: a strobe in each of cycles 1 to 6 after the release
+     - ``test=irregular``, phase 3: strobes and stubs during the reset and before the first strobe after it. A strobe in each of cycles 1 to 6 after the release is not tested yet (``signoff/pending``, ``bench_release_cycles``).
    * - C5
      - The note on dropped stubs counted the cycles from a stub's earliest cycle, which can lie before +25, so a correct record with idle cycles before +25 contradicted it.
      - low
