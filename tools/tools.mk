@@ -17,6 +17,12 @@ SIMULATE = poppy sim --threads $(THREADS)
 # Simulation through Verilator's options
 VERILATE = poppy verilate
 
+# Simulation of a file list, for the check scripts, which fill in {files} and {top}
+SIMULATE_LIST = $(SIMULATE) -f {files} --top {top}
+
+# The same for a netlist on the kit's cell models, without their timing checks
+SIMULATE_NETLIST_LIST = $(SIMULATE) -nospecify -f {files} --top {top}
+
 # Equivalence of a synthesized netlist with its RTL
 # $(call prove_synthesis,FOLDER,TOP,CLOCKS) runs in the real folder behind the
 # build link, with its inputs one folder below, since the checker refuses both
@@ -46,6 +52,39 @@ define prove_synthesis
 	  echo "log_file: 'equiv.log'"; } > $$work/job.yaml; \
 	status=0; (cd $$work && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
 	tail -5 $$work/run.log; echo "equivalence of $2: exit $$status"; exit $$status
+endef
+
+# Equivalence of a routed netlist with its RTL
+# $(call prove_layout,FOLDER,NETLIST,TOP,CLOCKS,RTL,HINTS) writes a reference of
+# the RTL and a copy of the netlist, both without the scan outputs, and proves
+# them in FOLDER/equiv. Scan is held off, and the checker drops the fill and tap
+# cells, which have no function.
+define prove_layout
+	@set -e; mkdir -p $1; work=$$(realpath $1)/equiv; rm -rf $$work; mkdir -p $$work/in; \
+	gatesyn ref --top $3 --lib $(abspath $(SLOW_LIB)) $(foreach lib,$(SYNTH_MACRO_LIBS),--lib $(abspath $(lib))) \
+	    --remove-port scan_out --threads $(THREADS) --findings $$work/reference.findings \
+	    -o $$work/in/reference.v $5 > $$work/reference.log 2>&1 || { tail -5 $$work/reference.log; exit 1; }; \
+	python3 scripts/remove_ports.py $2 $$work/in/$3.v --top $3 --port scan_out; \
+	cp -r $6 $$work/in/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/$3.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$3'"; \
+	  echo "verilog_design2_top: '$3'"; \
+	  echo "liberty_files: ['$(abspath $(SLOW_LIB))'$(foreach lib,$(SYNTH_MACRO_LIBS),, '$(abspath $(lib))')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $4))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(word 2,$4),echo "control_rule: off"; echo "crossings: best_effort";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $$work/job.yaml; \
+	status=0; (cd $$work && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+	tail -5 $$work/run.log; echo "equivalence of routed $3: exit $$status"; exit $$status
 endef
 
 comma := ,
