@@ -264,4 +264,6 @@ ci:
 
 .PHONY: ci
 
+include scripts/checks.mk
+
 all: $(FLOW_TARGETS)

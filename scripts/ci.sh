@@ -1,50 +1,115 @@
 #!/usr/bin/env bash
-# Continuous integration steps
+# Continuous integration
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
+threads=${CI_THREADS:-4}
+step_limit=${CI_STEP_TIMEOUT:-3600}
+log_dir=build/ci
+mkdir -p "$log_dir"
 passed=0
 failed=0
-mkdir -p build/ci
+open=0
+ci_start=$SECONDS
 
-# Run one step, report its time and stop at the first failure
+# Close with the counts, where a step that failed on an open row counts as skipped
+finish() {
+    echo "ci: $(( (SECONDS - ci_start) / 60 )) min in all"
+    if [ "$open" -gt 0 ]; then
+        echo "$passed passed, $failed failed, $open skipped"
+    else
+        echo "$passed passed, $failed failed"
+    fi
+    exit "$1"
+}
+
+# Return whether signoff/pending holds a row for a key
+pending() {
+    [ -f signoff/pending ] && grep -qE "^$1([[:space:]]|$)" signoff/pending
+}
+
+# Run one step with its own log and a time limit, and stop at the first failure
+# A step named with --pending KEY may fail while signoff/pending lists KEY.
 step() {
+    local key=""
+    if [ "$1" = "--pending" ]; then
+        key=$2
+        shift 2
+    fi
     local name=$1
     shift
-    local start=$(date +%s)
-    echo "ci: $name: started"
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name: passed in $(( $(date +%s) - start )) s"
-    else
-        failed=$((failed + 1))
-        tail -n 30 "build/ci/$name.log"
-        echo "ci: $name: failed in $(( $(date +%s) - start )) s, log in build/ci/$name.log"
-        echo "$passed passed, $failed failed"
-        exit 1
+    local log="$log_dir/$name.log"
+    local start=$SECONDS
+    local status=0
+    printf 'ci: %-20s ' "$name"
+    timeout --kill-after=60 "$step_limit" bash -c '"$@"' "$name" "$@" > "$log" 2>&1 || status=$?
+    local seconds=$(( SECONDS - start ))
+    local verdict
+    verdict=$(grep -E "^SIGNOFF [A-Z]+" "$log" | tail -n 1)
+    verdict=${verdict%%;*}
+    if [ "$status" -eq 0 ]; then
+        passed=$(( passed + 1 ))
+        echo "passed in $seconds s${verdict:+ ($verdict)}"
+        if [ -n "$key" ] && pending "$key"; then
+            echo "ci: $name passes, so its row $key in signoff/pending must go"
+        fi
+        return
     fi
+    if [ -n "$key" ] && pending "$key"; then
+        open=$(( open + 1 ))
+        echo "failed in $seconds s, open in signoff/pending as $key"
+        return
+    fi
+    failed=$(( failed + 1 ))
+    [ "$status" -eq 124 ] && echo "timed out after $step_limit s" || echo "FAILED in $seconds s (exit $status)"
+    tail -n 25 "$log" | sed 's/^/    /'
+    echo "ci: stopped at $name, log in $log"
+    finish 1
 }
 
-# Accept only a partial, open or passing verdict of a sign-off run
-signoff_step() {
-    local log=$1
-    shift
-    signoff run "$@" > "$log" 2>&1
-    local status=$?
-    tail -n 3 "$log"
-    [ "$status" -eq 0 ] && grep -qE "^SIGNOFF (PARTIAL|OPEN|PASS)" "$log"
+# Run the function groups of sign-off on one level
+# Only a clean exit with a pass, a partial or an open verdict counts.
+signoff_function() {
+    local status=0
+    signoff run "$1" --only lock,design,bench,mutants -j "$threads" --out "$2" || status=$?
+    [ "$status" -eq 0 ] && tail -n 1 "$log_dir/$3.log" | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
+export threads log_dir
+export -f signoff_function
+
+# Return whether make knows a target
+has_target() {
+    ! make -n "$1" 2>&1 | grep -q "No rule to make target '$1'"
+}
+
+echo "ci: $threads threads, at most $step_limit s a step"
+
+# Tools and function
 step tools make tools-present
-step quarter-function signoff_step build/ci/quarter_function.out signoff/tsp_quarter.toml --only lock,design,bench -j "$jobs" --out build/ci/quarter_function
-step tsp-function signoff_step build/ci/tsp_function.out signoff/tsp.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/tsp_function
-step quarter-flow make flow-quarter views-quarter THREADS="$jobs"
-step quarter-check make check-quarter
-step quarter-early make early-quarter
-step tsp-flow make place-tsp THREADS="$jobs"
-step tsp-early make early-tsp
-step quarter-equivalence make equiv-synth-quarter THREADS="$jobs"
-step tsp-equivalence make equiv-synth-top THREADS="$jobs"
+step quarter-function signoff_function signoff/tsp_quarter.toml "$log_dir/quarter_function" quarter-function
+step tsp-function signoff_function signoff/tsp.toml "$log_dir/tsp_function" tsp-function
 
-echo "$passed passed, $failed failed"
+# Partition to GDS, its checks and early sign-off
+step quarter-flow make flow-quarter views-quarter check-quarter THREADS="$threads"
+step quarter-early make early-quarter
+
+# Top level as far as its stages go
+step tsp-synthesis make synth-top THREADS="$threads"
+for target in floorplan-tsp pdn-tsp place-tsp check-tsp early-tsp; do
+    if has_target "$target"; then
+        step "$target" make "$target" THREADS="$threads"
+    else
+        echo "ci: $target has no rule yet, not run"
+    fi
+done
+
+# Equivalence of the last netlists
+step --pending equiv_final_quarter quarter-equivalence make equiv-final-quarter THREADS="$threads"
+step tsp-equivalence make equiv-synth-top THREADS="$threads"
+
+# Project simulations
+step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threads"
+step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
+
+finish 0

@@ -1,0 +1,32 @@
+# Project checks
+
+CHECKS = $(BUILD)/checks
+CELL_MODEL_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS = $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+
+.PHONY: equiv-final-quarter scan-quarter-sim xcheck
+
+# Equivalence of the routed partition
+equiv-final-quarter: $(QUARTER_FINAL).odb
+	$(call prove_layout,$(CHECKS)/equiv_final_quarter,$(QUARTER_FINAL).v,tsp_quarter,clk,$(QUARTER_RTL),$(SYNTH_DIR)/quarter/stages)
+
+# Scan shift through the routed partition's chains
+# The flops of the cell models get a unit delay, so that no data can race a
+# clock edge through the zero-delay clock tree.
+SCAN_QUARTER_NETLIST ?= $(QUARTER_FINAL).v
+SCAN_QUARTER_CHAINS ?= $(QUARTER)/place/chains.txt
+
+scan-quarter-sim: $(QUARTER_FINAL).odb
+	python3 scripts/scan_shift.py --netlist $(SCAN_QUARTER_NETLIST) --top tsp_quarter \
+	    --chains $(SCAN_QUARTER_CHAINS) --out $(CHECKS)/scan_quarter \
+	    --models $(CELL_MODELS) --define FUNCTIONAL --define 'UNIT_DELAY=#1' \
+	    --hold scan_en=1 --hold rst_n=1 --simulator '$(SIMULATE_NETLIST_LIST)'
+
+# Four-state reset check of the top's RTL
+# XCHECK_RTL_DIR takes the RTL from another folder, with the package first.
+XCHECK_RTL_DIR ?=
+XCHECK_RTL = $(if $(XCHECK_RTL_DIR),$(XCHECK_RTL_DIR)/tsp_pkg.sv \
+                 $(filter-out %/tsp_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv))),$(TOP_RTL))
+
+xcheck: $(XCHECK_RTL) tests/cases/reset_xcheck_tb.sv
+	env SIMULATE_LIST='$(SIMULATE_LIST)' CELL_MODELS='$(CELL_MODELS)' scripts/reset_xcheck.sh $(CHECKS)/xcheck $(XCHECK_RTL)
