@@ -56,3 +56,18 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 
 # Extraction rules by corner, as sign-off reads them
 set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+
+# Floorplan of the top
+set top_pin_layers {met2 met3}
+
+# Placement and scan of the top
+# The top's logic covers under a fifth of the free core, so a lower density keeps it near its macros.
+set top_place_density 0.55
+set top_chains 16
+set top_chain_limit 450
+
+# Routing of the top
+set top_max_layer met5
+# Global routing keeps a fifth of every layer in hand, as the kit's flow does, so that the check
+# after placement errs on the safe side of the detailed router.
+set top_route_adjustment 0.2

@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] tsp_load.tcl]
 set results_dir [setting STAGE_DIR [stage_dir floorplan]]
 file mkdir $results_dir
 
-read_verilog [setting NETLIST $repo_dir/build/synth/top/tsp.v]
+read_verilog [setting NETLIST $build_dir/synth/top/tsp.v]
 link_design tsp
 read_sdc $sdc_file
 if {$dont_use ne ""} {
@@ -81,7 +81,7 @@ lassign [master_size $quarter_cell] quarter_width quarter_height
 # Strips and channels in um
 set core_margin 10.0
 set west_strip 60.0
-set column_gap 40.0
+set column_gap 80.0
 set pair_channel 120.0
 set write_channel 80.0
 set north_strip 80.0
@@ -89,12 +89,13 @@ set register_area 150.0
 set stack_gap 80.0
 set south_strip 80.0
 set keepout_size 200.0
-set stack_clearance 40.0
+set stack_clearance 20.0
 set clock_lane 40.0
 set block_channel 50.0
-set south_band 90.0
-set north_band 150.0
+set south_band 170.0
+set north_band 100.0
 set east_margin 40.0
+set east_lane 30.0
 set vote_gap 100.0
 
 # Derive the die width
@@ -151,12 +152,18 @@ foreach inst $road_maps top $map_tops orient $orientations {
 set keepout_x [expr {0.6 * $die_width}]
 set keepout [list [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
     [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
-set east_stack_x [expr {[lindex $keepout 2] + $clock_lane}]
+# The east stack stands at the east edge of the core, behind a 30 um lane for its write pins, so the
+# corridor east of the keep-out stays open between the readout and the south band. It is mirrored
+# in x, so the read-address pins on the side of every hit buffer face the corridor.
+set east_stack_x [snap_down [expr {$die_width - $core_margin - $east_lane - $hit_width}] 0.46]
 set lower_top [sram_top [expr {$core_margin + $south_strip + $hit_height}] up]
 set upper_top [sram_top [expr {$lower_top + $stack_gap + $hit_height}] up]
+# Hit buffers 0 to 3 go to the west lower, east lower, west upper and east upper places. The lower
+# ones take their writes along the register area and the south strip, the upper ones from the
+# south band, so only pair 3's writes pass above the keep-out.
 set stack_places [list \
-    [list $west_stack_x $lower_top R0] [list $west_stack_x $upper_top MX] \
-    [list $east_stack_x $lower_top R0] [list $east_stack_x $upper_top MX]]
+    [list $west_stack_x $lower_top R0] [list $east_stack_x $lower_top MY] \
+    [list $west_stack_x $upper_top MX] [list $east_stack_x $upper_top R180]]
 foreach inst $hit_buffers place $stack_places {
     lassign $place x top orient
     place_macro -macro_name [$inst getName] -location [list $x [expr {$top - $hit_height}]] -orientation $orient -exact
@@ -237,6 +244,16 @@ foreach bottom $channel_floors top $channel_ceilings {
     create_blockage -soft -region [list [expr {$column_east - $mouth}] $bottom $column_east $top]
 }
 
+# Keep the placer out of the column gap
+# Beside the west stack the gap is the only way north from channel A and the register area.
+create_blockage -soft -region [list $column_east [expr {$lower_top - $hit_height}] $west_stack_x $upper_top]
+
+# Keep the placer out of the stack gaps
+# They carry the read data and the read address of the hit buffers to the corridor.
+foreach x1 [list $west_stack_x $east_stack_x] {
+    create_blockage -soft -region [list $x1 [expr {$lower_top}] [expr {$x1 + $hit_width}] [expr {$upper_top - $hit_height}]]
+}
+
 # Keep the placer out of the block's channels
 # They carry the candidates, the ghost bits and the clock, and the merge logic would otherwise crowd into them.
 set block_east [expr {$east_column_x + $quarter_width}]
@@ -283,9 +300,9 @@ foreach pair {0 1 2 3} inst $road_maps {
 set channel_a_middle [expr {([lindex $channel_floors 0] + [lindex $channel_ceilings 0]) / 2}]
 place_pin -pin_name stub_strobe -layer met3 -location [list 0 $channel_a_middle] -force_to_die_boundary
 
-# Put the record pins beside the east stack
+# Put the record pins at the east end of the south band, above the east stack
 set trk_ports [concat [bus trk_data 64] trk_valid]
-place_spread $trk_ports met3 east [expr {$core_margin + $south_strip}] $upper_top
+place_spread $trk_ports met3 east $upper_top $block_y
 
 # Put the register port below the road-map column
 set register_ports [concat rst_n reg_rst_n reg_clk reg_req reg_write [bus reg_addr 12] [bus reg_wdata 32] \
@@ -293,16 +310,30 @@ set register_ports [concat rst_n reg_rst_n reg_clk reg_req reg_write [bus reg_ad
 place_spread $register_ports met2 south $west_strip $column_east
 
 # Put the clock in its lane
-# The H-tree trunk leaves the pin north on met4 between the keep-out and the east stack.
+# The H-tree trunk leaves the pin north, east of the keep-out. The pin is on met2, the layer that
+# the pin check allows, and the trunk steps up to met4 beside it.
 set lane_middle [expr {$keepout_x2 + $clock_lane / 2}]
-place_pin -pin_name clk -layer met4 -location [list $lane_middle 0] -force_to_die_boundary
+place_pin -pin_name clk -layer met2 -location [list $lane_middle 0] -force_to_die_boundary
 
-# Put scan below the east strip
+# Put scan east of the clock lane
+# Quarter 1 takes its chains up the west strip and quarter 2 up the east margin to the north band,
+# so their pins sit at the south-west and south-east corners.
 set scan_ports {scan_en}
+set west_scan_ports {}
+set east_scan_ports {}
 for {set chain 0} {$chain < 56} {incr chain} {
-    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    if {$chain >= 10 && $chain < 20} {
+        lappend west_scan_ports {*}$pair
+    } elseif {$chain >= 20 && $chain < 30} {
+        lappend east_scan_ports {*}$pair
+    } else {
+        lappend scan_ports {*}$pair
+    }
 }
-place_spread $scan_ports met2 south [expr {$east_stack_x + $hit_width + $stack_clearance}] [expr {$die_width - $core_margin}]
+place_spread $scan_ports met2 south [expr {$lane_middle + $clock_lane}] $east_stack_x
+place_spread $west_scan_ports met2 south $core_margin $west_strip
+place_spread $east_scan_ports met2 south [expr {$die_width - $core_margin - $east_lane}] [expr {$die_width - $core_margin}]
 
 # Check that every port has a place
 set unplaced 0

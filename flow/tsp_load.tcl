@@ -15,8 +15,10 @@ set ::env(PLATFORM_DIR) [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130
 set ::env(THREADS) [setting THREADS 4]
 source $flow_dir/settings.tcl
 
+set build_dir [setting BUILD_DIR $repo_dir/build]
+
 proc stage_dir {name} {
-    return $::repo_dir/build/tsp/$name
+    return $::build_dir/tsp/$name
 }
 
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -30,14 +32,14 @@ read_lef [setting SC_LEF $platform_dir/lef/sky130_fd_sc_hd_merged.lef]
 foreach cell [list $road_map_cell $hit_buffer_cell] {
     read_lef $sram_dir/lef/$cell.lef
 }
-foreach lef [setting ADDITIONAL_LEFS $repo_dir/build/quarter/views/tsp_quarter.lef] {
+foreach lef [setting ADDITIONAL_LEFS $build_dir/quarter/views/tsp_quarter.lef] {
     read_lef $lef
 }
 
 # Copy the SRAM views without their pin slew limit
 # Their 0.04 ns limit on address and mask pins is met by no cell and stops repair at the slow corner.
 # The constraints set a max transition on those pins instead.
-set lib_dir $repo_dir/build/tsp/lib
+set lib_dir $build_dir/tsp/lib
 file mkdir $lib_dir
 foreach cell [list $road_map_cell $hit_buffer_cell] {
     set source_lib $sram_dir/lib/${cell}_TT_1p8V_25C.lib
@@ -63,7 +65,7 @@ if {$corner eq "ss_100C_1v60"} {
 } else {
     set cell_lib [setting CORNER_LIB $cell_lib_dir/sky130_fd_sc_hd__$corner.lib]
 }
-set quarter_lib [setting ADDITIONAL_LIBS $repo_dir/build/quarter/views/tsp_quarter_$corner.lib]
+set quarter_lib [setting ADDITIONAL_LIBS $build_dir/quarter/views/tsp_quarter_$corner.lib]
 if {![file exists $quarter_lib]} {
     puts "Libraries: no partition timing view $quarter_lib, so paths through the partitions are not timed"
     set quarter_lib ""
@@ -83,5 +85,5 @@ proc read_stage {name} {
     if {$::dont_use ne ""} {
         set_dont_use $::dont_use
     }
-    set_routing_layers -signal met1-met5
+    set_routing_layers -signal met1-$::top_max_layer
 }

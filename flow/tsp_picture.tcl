@@ -3,7 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] tsp_load.tcl]
 
 set def_file [setting PICTURE_DEF [stage_dir place]/place.def]
-set image_file [setting PICTURE $repo_dir/build/tsp/tsp_placed.png]
+set image_file [setting PICTURE $build_dir/tsp/tsp_placed.png]
 read_def $def_file
 
 # Load the router's congestion report as markers, when one is given

@@ -98,8 +98,96 @@ puts "Placement: $split_nets broadcast nets split into a south and a north copy"
 source $flow_dir/scan.tcl
 scan_swap scan_en
 
+# Fence the readout into the corridor between the stacks
+# The merge, the window table, the hit buffers' valid masks and the record work with the readout
+# and go with it. The keep-out is cut out of the fence.
+set hit_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $hit_buffer_cell} {
+        lappend hit_boxes [$inst getBBox]
+    }
+}
+set corridor_x1 [expr {[tcl::mathfunc::min {*}[lmap box $hit_boxes {$box xMax}]] + $gap}]
+set corridor_x2 [expr {[tcl::mathfunc::max {*}[lmap box $hit_boxes {$box xMin}]] - $gap}]
+set keepout_box [[lindex [$block getObstructions] 0] getBBox]
+set corridor [fence readout [list \
+    [list $corridor_x1 [$core yMin] $corridor_x2 [expr {[$keepout_box yMin] - $gap}]] \
+    [list [expr {[$keepout_box xMax] + $gap}] [expr {[$keepout_box yMin] - $gap}] $corridor_x2 $stack_top]]]
+set readout_pattern {^(u_readout|u_merge|u_record|u_hit_store\.valid_mask|u_config\.table_)}
+
+# Take in the logic whose every register load is in the fence
+proc feeds_only_readout {inst} {
+    global feeds_readout readout_pattern
+    set name [$inst getName]
+    if {[dict exists $feeds_readout $name]} {
+        return [dict get $feeds_readout $name]
+    }
+    dict set feeds_readout $name 0
+    set result 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]] > 0} {
+            set result 0
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {!$result || ![$load isInputSignal]} continue
+            set next [$load getInst]
+            if {[[$next getMaster] isBlock]} {
+                set result 0
+            } elseif {[[$next getMaster] isSequential]} {
+                set result [regexp $readout_pattern [$next getName]]
+            } else {
+                set result [feeds_only_readout $next]
+            }
+        }
+    }
+    dict set feeds_readout $name $result
+    return $result
+}
+
+set feeds_readout [dict create]
+set members [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isFixed] || [$inst isDoNotTouch]} continue
+    if {[$master isSequential] ? [regexp $readout_pattern [$inst getName]] : [feeds_only_readout $inst]} {
+        dict set members [$inst getName] 1
+    }
+}
+
+# Take in the logic that gets at least half of its inputs from the fence
+# This brings in the register read-back mux of the window table, each of whose first gates takes two
+# table bits and two select lines, so that 20 bits leave the corridor instead of 1280.
+set added 1
+while {$added > 0} {
+    set added 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isFixed] || [$inst isDoNotTouch]
+                || [dict exists $members [$inst getName]]} continue
+        set inside 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [dict exists $members [[$driver getInst] getName]]} {
+                incr inside
+            } else {
+                incr outside
+            }
+        }
+        if {$inside > 0 && $inside >= $outside} {
+            dict set members [$inst getName] 1
+            incr added
+        }
+    }
+}
+foreach name [dict keys $members] {
+    $corridor addInst [$block findInst $name]
+}
+puts "Placement: [dict size $members] cells of the readout fenced into the corridor"
+
 # Spread the cells once for the chain order
-set top_place_density 0.55
 global_placement -density $top_place_density
 
 # Stitch the top's 16 chains by location
@@ -108,14 +196,28 @@ set clk_chains {}
 for {set chain 40} {$chain < 55} {incr chain} {
     lappend clk_chains $chain
 }
-scan_stitch [list clk $clk_chains reg_clk {55}] 450 $results_dir/chains.txt
+scan_stitch [list clk $clk_chains reg_clk {55}] $top_chain_limit $results_dir/chains.txt
 
 # Place again, driven by timing
-global_placement -timing_driven -routability_driven -density $top_place_density -skip_initial_place
+# The placer's own repair is not kept. Its buffers join no fence and were pushed out of the
+# corridor, and at the rough placement where it runs it sized for wires that were not there.
+global_placement -timing_driven -routability_driven -density $top_place_density -skip_initial_place \
+    -keep_resize_below_overflow 0
+
+# Release the fences
+# They have shaped the global placement, and repair buffers may now go where their nets run.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Repair slew and load, with the tree of the scan enable
 estimate_parasitics -placement
 repair_design {*}[repair_design_options]
+detailed_placement
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 detailed_placement

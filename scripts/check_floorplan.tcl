@@ -65,7 +65,7 @@ switch $level {
         }
         set orientations {
             u_road_map0 R0 u_road_map1 MX u_road_map2 R0 u_road_map3 MX
-            u_hit_buffer0 R0 u_hit_buffer1 R0 u_hit_buffer2 R0 u_hit_buffer3 R0
+            u_hit_buffer0 R0 u_hit_buffer1 MY u_hit_buffer2 MX u_hit_buffer3 R180
             u_quarter0 R0 u_quarter1 MX u_quarter2 R180 u_quarter3 MY
         }
         set keep_out {0.6 0.4 200.0}
@@ -302,7 +302,7 @@ proc next_scan_pins {net {inverted 0}} {
             lappend found [list flop $inst $inverted]
         } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin_name -> chain]} {
             lappend found [list block [[$inst findITerm "scan_out\[$chain\]"] getNet] $inverted]
-        } elseif {[regexp {__(clk)?(bufinv|invlp|inv|buf)_|__dlygate|__dlymetal} [$master getName] -> clock kind]} {
+        } elseif {[regexp {__(clk)?(bufinv|invlp|inv|bufbuf|buf)_|__dlygate|__dlymetal} [$master getName] -> clock kind]} {
             set output [$inst getFirstOutput]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend found {*}[next_scan_pins [$output getNet] [expr {$inverted ^ ($kind in {inv invlp bufinv})}]]
