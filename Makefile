@@ -265,5 +265,6 @@ ci:
 .PHONY: ci
 
 include scripts/checks.mk
+include scripts/targets.mk
 
 all: $(FLOW_TARGETS)

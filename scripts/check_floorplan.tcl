@@ -302,7 +302,7 @@ proc next_scan_pins {net {inverted 0}} {
             lappend found [list flop $inst $inverted]
         } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin_name -> chain]} {
             lappend found [list block [[$inst findITerm "scan_out\[$chain\]"] getNet] $inverted]
-        } elseif {[regexp {__(clk)?(bufinv|invlp|inv|bufbuf|buf)_|__dlygate|__dlymetal} [$master getName] -> clock kind]} {
+        } elseif {[regexp {__(clk)?(bufinv|invlp|inv|bufbuf|buf|dlybuf4s[0-9]+)_|__dlygate|__dlymetal} [$master getName] -> clock kind]} {
             set output [$inst getFirstOutput]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend found {*}[next_scan_pins [$output getNet] [expr {$inverted ^ ($kind in {inv invlp bufinv})}]]

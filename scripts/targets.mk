@@ -1,0 +1,85 @@
+# Flat timing and targets across both levels
+
+FLAT_TIMING_DIR = $(BUILD)/checks/flat_timing
+TARGETS_DIR = $(BUILD)/checks/targets
+FLAT_RUNS = func_$(SLOW_CORNER) func_$(FAST_CORNER) shift_$(SLOW_CORNER) shift_$(FAST_CORNER)
+
+# Inputs of the flat runs, one SPEF for each corner
+FLAT_TOP_NETLIST ?= $(TSP)/final/tsp.v
+FLAT_TOP_SPEF_PREFIX ?= $(TSP)/final/tsp_
+FLAT_QUARTER_NETLIST ?= $(QUARTER_FINAL).v
+FLAT_QUARTER_SPEF_PREFIX ?= $(QUARTER_FINAL)_
+
+# Mode and corner of a run such as func_ss_100C_1v60
+flat_mode = $(word 1,$(subst _, ,$1))
+flat_corner = $(patsubst $(call flat_mode,$1)_%,%,$1)
+
+# Run one mode and corner in a session of its own
+# $(call flat_run,RUN,OUT,HIERARCHY,SDC) leaves OUT/RUN.log and OUT/RUN.summary,
+# and sets failed when the run fails. FLAT_TEST_RUN is held at 0, since only a
+# test may time a top without its extracted parasitics.
+define flat_run
+echo "flat-timing: $1 started, log in $2/$1.log"; \
+if env FLAT_MODE=$(call flat_mode,$1) FLAT_CORNER=$(call flat_corner,$1) FLAT_OUT=$2 FLAT_HIERARCHY=$3 \
+    FLAT_SDC=$4 FLAT_CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call flat_corner,$1).lib FLAT_SRAM_LIBS="$(SRAM_LIBS)" \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_PREFIX)$(call flat_corner,$1).spef \
+    FLAT_QUARTER_NETLIST=$(FLAT_QUARTER_NETLIST) FLAT_QUARTER_SPEF=$(FLAT_QUARTER_SPEF_PREFIX)$(call flat_corner,$1).spef \
+    FLAT_TEST_RUN=0 THREADS=$(THREADS) $(LAYOUT) scripts/flat_timing.tcl > $2/$1.log 2>&1; then \
+    grep "^flat timing: $1 passed" $2/$1.log; \
+else \
+    failed=1; grep -E "^(flat timing: |Error)" $2/$1.log | tail -3; echo "flat-timing: $1 failed, see $2/$1.log"; \
+fi;
+endef
+
+# Flat timing of the top with the four partitions
+flat-timing:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@failed=0; \
+	$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(FLAT_TIMING_DIR),1,$(if $(filter func,$(call flat_mode,$(run))),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC)))) \
+	for run in $(FLAT_RUNS); do \
+	    [ -f $(FLAT_TIMING_DIR)/$$run.summary ] && sed "s/^/    $$run /" $(FLAT_TIMING_DIR)/$$run.summary; \
+	done; \
+	exit $$failed
+
+# The same script on the partition alone, beside the flow's own routed timing
+flat-timing-quarter:
+	@mkdir -p $(FLAT_TIMING_DIR)/quarter
+	@failed=0; \
+	$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(FLAT_TIMING_DIR)/quarter,0,$(if $(filter func,$(call flat_mode,$(run))),$(QUARTER_FUNC_SDC),$(QUARTER_SHIFT_SDC)))) \
+	for run in $(FLAT_RUNS); do \
+	    [ -f $(FLAT_TIMING_DIR)/quarter/$$run.summary ] && awk -v run=$$run \
+	        'NR == FNR {flat[$$1] = $$2; next} {printf "    %s %s %s: %s here, %s in the flow\n", run, $$1, $$2, flat[$$1 "_" $$2], $$3}' \
+	        $(FLAT_TIMING_DIR)/quarter/$$run.summary $(QUARTER)/final/$$run.summary; \
+	done; \
+	exit $$failed
+
+# Floorplan and scan check of a final layout, kept as a log for the targets
+# $(call final_check,LEVEL,START_DEF,FINAL_DEF,LEFS,LOG)
+define final_check
+	@mkdir -p $(dir $5)
+	@status=0; env CHECK_LEVEL=$1 CHECK_START_DEF=$2 CHECK_DEF=$3 CHECK_LEFS="$4" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $5 2>&1 || status=$$?; \
+	echo "exit $$status" >> $5
+endef
+
+# Targets that sign-off does not judge across the levels
+QUARTER_SIGNOFF_REPORT ?= $(BUILD)/signoff/tsp_quarter/report.json
+TOP_FINAL_DEF ?= $(TSP)/final/tsp.def
+TOP_LAYOUT_REPORT ?= $(TSP)/final/layout.txt
+TOP_IR_DIR ?= $(TSP)/ir
+QUARTER_CHAINS_REPORT ?= $(QUARTER)/place/chains.txt
+TOP_CHAINS_REPORT ?= $(TSP)/place/chains.txt
+
+targets:
+	$(call final_check,quarter,$(QUARTER)/scan/scan.def,$(QUARTER_FINAL).def,,$(TARGETS_DIR)/check_quarter.log)
+	$(call final_check,top,$(TSP)/floorplan/floorplan.def,$(TOP_FINAL_DEF),$(TSP_MACRO_LEFS),$(TARGETS_DIR)/check_top.log)
+	python3 scripts/targets.py --out $(TARGETS_DIR)/targets.txt \
+	    --quarter-layout $(QUARTER)/final/layout.txt --top-layout $(TOP_LAYOUT_REPORT) \
+	    --quarter-lef $(QUARTER)/views/tsp_quarter.lef --quarter-def $(QUARTER_FINAL).def \
+	    --top-def $(TOP_FINAL_DEF) --macro-lefs $(TSP_MACRO_LEFS) --floorplan-doc doc/floorplan.rst \
+	    --quarter-check $(TARGETS_DIR)/check_quarter.log --top-check $(TARGETS_DIR)/check_top.log \
+	    --quarter-chains $(QUARTER_CHAINS_REPORT) --top-chains $(TOP_CHAINS_REPORT) \
+	    --flat-summaries $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING_DIR)/$(run).summary) \
+	    --top-ir $(TOP_IR_DIR) --quarter-signoff $(QUARTER_SIGNOFF_REPORT)
+
+.PHONY: flat-timing flat-timing-quarter targets
