@@ -20,6 +20,9 @@ set_case_analysis 1 [get_ports rst_n]
 # Port environment
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+# Hold the outputs to the top level's slew limit of 0.5 ns, which the partition's timing view carries
+# to the top. Without it some candidate outputs left the partition at 0.77 ns.
+set_max_transition 0.5 [all_outputs]
 
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
