@@ -258,6 +258,23 @@ clean-synth:
 # Top level
 include flow/tsp.mk
 
+# Whole sign-off of both levels from the sources, with the project's own checks
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_DIR = $(BUILD)/signoff
+SIGNOFF_CHECKS = flat-timing targets equiv-final-quarter equiv-final-top scan-quarter-sim xcheck
+
+signoff:
+	@status=0; \
+	$(MAKE) flow-quarter views-quarter flow-tsp views-tsp THREADS=$(THREADS) || status=1; \
+	signoff run signoff/tsp_quarter.toml -j $(THREADS) --out $(SIGNOFF_DIR)/tsp_quarter || status=1; \
+	signoff run signoff/tsp.toml -j $(THREADS) --out $(SIGNOFF_DIR)/tsp || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check THREADS=$(THREADS) || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
+
 # Continuous integration, the README's test command
 ci:
 	scripts/ci.sh

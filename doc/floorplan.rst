@@ -1,7 +1,7 @@
 Floorplan, clock tree and power grid
 ====================================
 
-The sector processor is a hard macro of 2380 x 2420 um. Its west part holds the four road maps in one column, its south part the two stacks of hit buffers with the readout in the corridor between them, and its north-east part the block of four partitions (``u_quarter0`` to ``u_quarter3``). Stubs enter on the west edge, records leave on the east edge, and clocks, resets, the register port and scan come in on the south edge. The floorplan follows the data flow of the specification (section Pipeline), in which a stub crosses the die once from west to east and the vote broadcast reaches every partition in one cycle.
+The sector processor is a hard macro of 2420 x 2420 um. Its west part holds the four road maps in one column, its south part the two stacks of hit buffers with the readout in the corridor between them, and its north-east part the block of four partitions (``u_quarter0`` to ``u_quarter3``). Stubs enter on the west edge, records leave on the east edge, and clocks, resets, the register port and scan come in on the south edge. The floorplan follows the data flow of the specification (section Pipeline), in which a stub crosses the die once from west to east and the vote broadcast reaches every partition in one cycle.
 
 The scripts find every macro by its master and instance name and derive every position from the LEF sizes, so the floorplan follows the partition's abstract until the outline is frozen at RTL freeze. The figures below are those of the current build, with a partition abstract of 627.90 x 508.64 um.
 
@@ -104,7 +104,7 @@ Macros
      - west stack gap
    * - ``u_hit_buffer1.u_macro``
      - MY
-     - 1859.78, 93.2
+     - 1899.8, 93.2
      - east stack gap
    * - ``u_hit_buffer2.u_macro``
      - MX
@@ -112,23 +112,23 @@ Macros
      - west stack gap
    * - ``u_hit_buffer3.u_macro``
      - R180
-     - 1859.78, 576.2
+     - 1899.8, 576.2
      - east stack gap
    * - ``u_quarter0``
      - R0
-     - 1034.08, 1240.32
+     - 1073.64, 1240.32
      - south-west
    * - ``u_quarter1``
      - MX
-     - 1034.08, 1798.60
+     - 1073.64, 1798.60
      - north-west
    * - ``u_quarter2``
      - R180
-     - 1711.20, 1798.60
+     - 1750.76, 1798.60
      - north-east
    * - ``u_quarter3``
      - MY
-     - 1711.20, 1240.32
+     - 1750.76, 1240.32
      - south-east
 
 The upper hit buffer of each stack is mirrored in y, so both read ports of a stack face the gap inside it. The east stack is also mirrored in x. The address pins of a hit buffer's read port lie on one side of the macro, near its read-data edge and near the far edge, and in the east stack this side then faces the corridor, as it does in the west stack. The write port of every hit buffer lies at the corner away from the corridor.
@@ -163,7 +163,7 @@ The gap between the column and the west stack is 80 um. Channel A faces the uppe
 Hit-buffer stacks
 ~~~~~~~~~~~~~~~~~
 
-A stack is two hit buffers of 479.78 x 397.5 um with an 80 um gap between them, above an 80 um write strip. The west stack starts at the column gap. The east stack stands against the east edge of the core behind a 30 um lane, so the corridor between the stacks is 557 um wide. Its part east of the keep-out, 332 um wide, is the only open way between the readout and the south band, since the keep-out blocks met1 to met4 in the middle of the corridor.
+A stack is two hit buffers of 479.78 x 397.5 um with an 80 um gap between them, above an 80 um write strip. The west stack starts at the column gap. The east stack stands against the east edge of the core behind a 30 um lane, so the corridor between the stacks is 597 um wide. Its part east of the keep-out, 348 um wide, is the only open way between the readout and the south band, since the keep-out blocks met1 to met4 in the middle of the corridor.
 
 SRAM edges
 ~~~~~~~~~~
@@ -173,9 +173,9 @@ The global router's cells are 6.9 um high (15 met2 pitches). An SRAM whose top e
 Keep-out and die size
 ~~~~~~~~~~~~~~~~~~~~~
 
-The keep-out is 200 x 200 um, centred at 60% of the die width and 40% of its height, and it must lie outside every macro. In x it must clear the west stack by 20 um, so
+The keep-out is 200 x 200 um, centred at 60% of the die width and 40% of its height, and it must lie outside every macro. In x it must clear the west stack by 45 um, because the gap between them is the only way north on met1 to met4 west of the keep-out. With 25 um, the global routes of the routed top overflowed along the whole gap (``runs/tsp_routing.rst``). So
 
-    0.6 W - 100 >= 60 + 683.1 + 80 + 479.78 + 20, which gives W >= 2371.5 um, rounded to 2380 um.
+    0.6 W - 100 >= 60 + 683.1 + 80 + 479.78 + 45, which gives W >= 2413.1 um, rounded to 2420 um.
 
 The clock lane (40 um) follows east of the keep-out.
 
@@ -241,7 +241,7 @@ Pins
      - 2340 to 2370
      - met2
 
-The west edge holds 265 pins on 2420 um, the east edge 65 and the south edge 197 on 2380 um. The north edge has none. Each pair's stub pins are spread over the height of its own road map rather than crowded at its channel's mouth, so their wires run along the west strip and enter the channel from both sides. The chains of quarters 1 and 2 end on the partitions' north edges, so their pins sit at the two south corners and their wires run up the west strip and the east margin. From the middle of the south edge they took the block's vertical channel.
+The west edge holds 265 pins on 2420 um, the east edge 65 and the south edge 197 on 2420 um. The north edge has none. Each pair's stub pins are spread over the height of its own road map rather than crowded at its channel's mouth, so their wires run along the west strip and enter the channel from both sides. The chains of quarters 1 and 2 end on the partitions' north edges, so their pins sit at the two south corners and their wires run up the west strip and the east margin. From the middle of the south edge they took the block's vertical channel.
 
 Placement
 ---------
@@ -434,7 +434,7 @@ The build used the top netlist of 26,011 synthesized cells and the partition's a
    * - Figure
      - Value
    * - Die, core
-     - 2380 x 2420 um, 2360 x 2400 um (5.66 mm2)
+     - 2420 x 2420 um, 2400 x 2400 um (5.76 mm2)
    * - Placed cells (without taps), area
      - 41,772 cells, 0.438 mm2
    * - Utilization of the core outside the macros

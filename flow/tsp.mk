@@ -1,6 +1,7 @@
 # Top-level stages
 
 TSP = $(BUILD)/tsp
+TSP_FINAL = $(TSP)/final/tsp
 tsp_NETLIST = $(SYNTH_DIR)/top/tsp.v
 tsp_FUNC_SDC = $(TOP_FUNC_SDC)
 tsp_SHIFT_SDC = $(TOP_SHIFT_SDC)
@@ -34,7 +35,7 @@ clock-tsp: $(TSP)/htree/htree.odb $(TSP)/htree/clock_$(FAST_CORNER).txt
 # The partition has no power view yet, so its power is an estimate scaled from the top's power per cell.
 QUARTER_POWER_MW ?= 110
 
-$(TSP)/ir/VDD.voltage.csv: $(TSP)/place/place.odb flow/tsp_ir.tcl $(TSP_LOAD)
+$(TSP)/ir/VDD.voltage.csv: $(TSP_FINAL).odb flow/tsp_ir.tcl $(TSP_LOAD)
 	$(call logged,$(@D)/ir.log,ir-tsp,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$< FUNC_SDC=$(TOP_FUNC_SDC) \
 	    CORNER=$(TYPICAL_CORNER) CORNER_LIB=$(TYPICAL_LIB) QUARTER_POWER_MW=$(QUARTER_POWER_MW) \
 	    $(LAYOUT) flow/tsp_ir.tcl)
@@ -63,10 +64,85 @@ check-tsp: $(TSP)/place/place.odb
 early-tsp: $(TSP)/place/place.odb
 	signoff run signoff/tsp.toml --early $(TSP)/place/place.def --out $(BUILD)/signoff_early_tsp
 
-flow-tsp: place-tsp congestion-tsp clock-tsp ir-tsp picture-tsp
+flow-tsp: place-tsp congestion-tsp clock-tsp ir-tsp final-tsp gds-tsp picture-tsp
 
 clean-tsp:
 	rm -rf $(TSP)
 
 .PHONY: congestion-tsp clock-tsp ir-tsp picture-tsp check-tsp early-tsp flow-tsp clean-tsp
 FLOW_TARGETS += flow-tsp check-tsp
+
+# Clock trees, repair and routing of the top
+$(eval $(call layout_stage,tsp,cts,$(TSP)/htree/htree.odb,flow/tsp_cts.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
+$(eval $(call layout_stage,tsp,groute,$(TSP)/cts/cts.odb,flow/tsp_groute.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
+$(eval $(call layout_stage,tsp,route,$(TSP)/groute/groute.odb,flow/tsp_route.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
+tsp_ENV += RC_RULES_DIR=$(RC_RULES_DIR)
+$(eval $(call layout_stage,tsp,eco,$(TSP)/route/route.odb,flow/tsp_eco.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
+
+# Final database of the top, with fillers, as sign-off reads it
+
+$(TSP)/final/inputs.sha: $(TSP)/eco/eco.odb flow/tsp_final.tcl flow/settings.tcl $(TSP_LOAD) FORCE
+	$(call stamp,TECH_LEF SC_LEF SLOW_LIB)
+
+$(TSP_FINAL).odb: $(TSP)/final/inputs.sha
+	$(call logged,$(@D)/final.log,final-tsp,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP)/eco/eco.odb \
+	    $(LAYOUT) flow/tsp_final.tcl)
+
+$(TSP_FINAL).def $(TSP_FINAL).v: $(TSP_FINAL).odb
+
+# Timing of the routed top in each mode and corner, on extracted wires
+TSP_ROUTED_TIMING = func_$(SLOW_CORNER) shift_$(SLOW_CORNER) func_$(FAST_CORNER) shift_$(FAST_CORNER)
+tsp_mode = $(word 1,$(subst _, ,$1))
+tsp_corner = $(patsubst $(call tsp_mode,$1)_%,%,$1)
+
+$(TSP)/final/%.summary: $(TSP_FINAL).odb flow/tsp_routed_timing.tcl flow/tsp_clock_report.tcl flow/report_timing.tcl \
+                        $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+	$(call logged,$(@D)/$*.log,timing-routed-tsp-$*,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
+	    MODE=$(call tsp_mode,$*) CORNER=$(call tsp_corner,$*) MODE_SDC=constraints/tsp_$(call tsp_mode,$*).sdc \
+	    CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call tsp_corner,$*).lib RC_RULES_DIR=$(RC_RULES_DIR) \
+	    $(LAYOUT) flow/tsp_routed_timing.tcl)
+
+final-tsp: $(foreach run,$(TSP_ROUTED_TIMING),$(TSP)/final/$(run).summary)
+	@for run in $(TSP_ROUTED_TIMING); do echo "$$run:"; sed 's/^/    /' $(TSP)/final/$$run.summary; \
+	    echo "    limit violations $$(cat $(TSP)/final/$$run.limits.rpt $(TSP)/final/$$run.held_limits.rpt | grep -c VIOLATED)"; done
+	@grep -h "^Clock report" $(TSP)/final/func_*.log
+	@sed 's/^/route: /' $(TSP)/eco/route.txt
+	@sed 's/^/final: /' $(TSP)/final/layout.txt
+	@awk '$$NF < 0 {print "final-tsp: negative slack in " FILENAME; failed = 1} END {exit failed}' \
+	    $(foreach run,$(TSP_ROUTED_TIMING),$(TSP)/final/$(run).summary)
+	@status=0; grep -q VIOLATED $(foreach run,$(TSP_ROUTED_TIMING),$(TSP)/final/$(run).limits.rpt \
+	    $(TSP)/final/$(run).held_limits.rpt) || status=$$?; \
+	    [ $$status -eq 1 ] || { echo "final-tsp: slew, capacitance or fanout violations, or a report is missing"; exit 1; }
+	@awk '$$2 != 0 {print "final-tsp: routing " $$1 " is " $$2; failed = 1} END {exit failed}' $(TSP)/eco/route.txt
+	@awk '/^hold cells/ && $$6 >= 2 {print "final-tsp: hold cells take " $$6 "% of the cell area"; failed = 1} END {exit failed}' \
+	    $(TSP)/final/layout.txt
+
+# GDS of the top, with the SRAMs' and the partition's layouts
+TSP_GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds $(QUARTER_FINAL).gds
+
+$(TSP_FINAL).gds: $(TSP_FINAL).def flow/gds_merge.py $(QUARTER_FINAL).gds
+	$(call logged,$(@D)/gds.log,gds-tsp,klayout -zz -r flow/gds_merge.py -rd def_file=$(TSP_FINAL).def \
+	    -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(TSP_MACRO_LEFS))" -rd gds_files="$(abspath $(TSP_GDS_FILES))" \
+	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt -rd out_file=$@ -rd copy_pins=1)
+
+gds-tsp: $(TSP_FINAL).gds
+
+# Hand-off views of the top: GDS, LEF, Liberty at each corner, netlist, SPEF and constraints
+TSP_VIEWS = $(TSP)/views/tsp.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TSP)/views/tsp_$(corner).lib)
+
+$(TSP)/views/tsp.lef: $(TSP_FINAL).odb flow/tsp_abstract.tcl
+	$(call logged,$(@D)/abstract.log,abstract-tsp,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
+	    $(LAYOUT) flow/tsp_abstract.tcl)
+
+$(TSP)/views/tsp_%.lib: $(TSP_FINAL).odb flow/tsp_timing_model.tcl $(TOP_FUNC_SDC)
+	$(call logged,$(@D)/model_$*.log,model-tsp-$*,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
+	    CORNER=$* CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib RC_RULES_DIR=$(RC_RULES_DIR) \
+	    $(LAYOUT) flow/tsp_timing_model.tcl)
+
+views-tsp: $(TSP_VIEWS) $(TSP_FINAL).gds final-tsp
+	cp $(TSP_FINAL).gds $(TSP_FINAL).v $(TSP)/final/tsp_$(SLOW_CORNER).spef $(TSP)/final/tsp_$(FAST_CORNER).spef \
+	    $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TSP)/views/
+	@ls $(TSP)/views
+
+.PHONY: final-tsp gds-tsp views-tsp

@@ -89,7 +89,9 @@ set register_area 150.0
 set stack_gap 80.0
 set south_strip 80.0
 set keepout_size 200.0
-set stack_clearance 20.0
+# The gap between the west stack and the keep-out is the only way north on met1 to met4 west of the
+# keep-out. At 25 um its global routes overflowed along its whole height.
+set stack_clearance 45.0
 set clock_lane 40.0
 set block_channel 50.0
 set south_band 170.0
@@ -244,15 +246,28 @@ foreach bottom $channel_floors top $channel_ceilings {
     create_blockage -soft -region [list [expr {$column_east - $mouth}] $bottom $column_east $top]
 }
 
-# Keep the placer out of the column gap
+# Keep the placer out of the column gap and its north mouth
 # Beside the west stack the gap is the only way north from channel A and the register area.
-create_blockage -soft -region [list $column_east [expr {$lower_top - $hit_height}] $west_stack_x $upper_top]
+# Logic packed at the mouth above the upper west hit buffer left its global routes a few tracks short.
+create_blockage -soft -region [list $column_east [expr {$lower_top - $hit_height}] $west_stack_x [expr {$upper_top + $mouth}]]
 
 # Keep the placer out of the stack gaps
 # They carry the read data and the read address of the hit buffers to the corridor.
 foreach x1 [list $west_stack_x $east_stack_x] {
     create_blockage -soft -region [list $x1 [expr {$lower_top}] [expr {$x1 + $hit_width}] [expr {$upper_top - $hit_height}]]
 }
+
+# Keep the placer off the way past the keep-out
+# The gap between the west stack and the keep-out, and a 20 um ring round the keep-out, carry the
+# corridor's wires north and west on met1 to met4. Logic packed up to the keep-out overflowed there.
+set keepout_halo 20.0
+create_blockage -soft -region [list [expr {$west_stack_x + $hit_width}] [expr {$keepout_y1 - $keepout_halo}] \
+    $keepout_x1 [expr {$keepout_y2 + $keepout_halo}]]
+create_blockage -soft -region [list [expr {$keepout_x1 - $keepout_halo}] [expr {$keepout_y1 - $keepout_halo}] \
+    [expr {$keepout_x2 + $keepout_halo}] $keepout_y1]
+create_blockage -soft -region [list [expr {$keepout_x1 - $keepout_halo}] $keepout_y2 \
+    [expr {$keepout_x2 + $keepout_halo}] [expr {$keepout_y2 + $keepout_halo}]]
+create_blockage -soft -region [list $keepout_x2 $keepout_y1 [expr {$keepout_x2 + $keepout_halo}] $keepout_y2]
 
 # Keep the placer out of the block's channels
 # They carry the candidates, the ghost bits and the clock, and the merge logic would otherwise crowd into them.

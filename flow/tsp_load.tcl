@@ -29,8 +29,21 @@ set quarter_cell tsp_quarter
 # Read technology, cells and macros
 read_lef [setting TECH_LEF $platform_dir/lef/sky130_fd_sc_hd.tlef]
 read_lef [setting SC_LEF $platform_dir/lef/sky130_fd_sc_hd_merged.lef]
+# Copy the SRAM abstracts with a gate area on every input
+# Their LEFs carry no antenna values, so antenna repair would not see the gates behind those pins.
+set lef_dir $build_dir/tsp/lef
+file mkdir $lef_dir
 foreach cell [list $road_map_cell $hit_buffer_cell] {
-    read_lef $sram_dir/lef/$cell.lef
+    set in [open $sram_dir/lef/$cell.lef]
+    set text [read $in]
+    close $in
+    regsub -all {(\n\s*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA 0.06 ;" text
+    set copy_lef $lef_dir/$cell.lef
+    set out [open $copy_lef.new w]
+    puts -nonewline $out $text
+    close $out
+    file rename -force $copy_lef.new $copy_lef
+    read_lef $copy_lef
 }
 foreach lef [setting ADDITIONAL_LEFS $build_dir/quarter/views/tsp_quarter.lef] {
     read_lef $lef
@@ -86,4 +99,106 @@ proc read_stage {name} {
         set_dont_use $::dont_use
     }
     set_routing_layers -signal met1-$::top_max_layer
+}
+
+# Read the stage for repair in both modes at the slow and the fast corner
+# Hold is repaired at the fast corner, so its cells and partition view are read beside the slow ones.
+# The SRAMs' typical view serves both corners, with the derates of the constraints.
+proc read_scenes {name} {
+    global cell_lib_dir quarter_lib macro_libs cell_lib
+    set fast_corner [setting FAST_CORNER ff_n40C_1v95]
+    set fast_cell_lib [setting FAST_LIB $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib]
+    set fast_quarter_lib [file join [file dirname $quarter_lib] tsp_quarter_$fast_corner.lib]
+    foreach lib [list $fast_cell_lib $fast_quarter_lib] {
+        if {![file exists $lib]} {
+            error "no fast-corner library $lib"
+        }
+        read_liberty $lib
+    }
+    read_db [setting STAGE_INPUT [stage_dir $name]/$name.odb]
+    set ::scenes {}
+    foreach mode {func shift} {
+        set_mode $mode
+        define_scene ${mode}_slow -mode $mode -liberty [concat $cell_lib $macro_libs $quarter_lib]
+        define_scene ${mode}_fast -mode $mode -liberty [concat $fast_cell_lib $macro_libs $fast_quarter_lib]
+        lappend ::scenes ${mode}_slow ${mode}_fast
+    }
+    source $::platform_dir/setRC.tcl
+    if {$::dont_use ne ""} {
+        set_dont_use $::dont_use
+    }
+    set_routing_layers -signal met1-$::top_max_layer -clock met3-$::top_max_layer
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    read_mode_constraints
+}
+
+# Read each mode's constraints behind the tree
+# The port budgets count from the tree's mean arrival, so the wire estimates must stand first.
+proc read_mode_constraints {} {
+    read_sdc -mode func [setting FUNC_SDC $::repo_dir/constraints/tsp_func.sdc]
+    read_sdc -mode shift [setting SHIFT_SDC $::repo_dir/constraints/tsp_shift.sdc]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Print and keep the worst slack of every scene
+proc report_scenes {label file} {
+    set out [open $file w]
+    puts $out [format "%-12s %9s %9s %9s %9s" scene setup_wns setup_tns hold_wns hold_tns]
+    foreach scene $::scenes {
+        set line [format "%-12s %9.3f %9.3f %9.3f %9.3f" $scene \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+        puts $out $line
+        puts "$label: $line"
+    }
+    close $out
+}
+
+# Return the names of all instances
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# Return the count and area of the core cells that are not among the names given
+proc new_cells {names} {
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [dict exists $names [$inst getName]]} continue
+        incr count
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return [list $count $area]
+}
+
+# Repair slew and load on nets that case analysis holds still
+# The timer gives such nets, as the scan enable tree, no slew at all, but sign-off holds them to the limits.
+proc repair_held_nets {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [all_inputs]
+    }
+    repair_design {*}[repair_design_options]
+    read_mode_constraints
+}
+
+# Count the overflowing gcell edges in a congestion report
+# The router writes the report only where edges overflow, and a missing report counts as none.
+proc overflow_edges {report_file} {
+    if {![file exists $report_file]} {
+        return 0
+    }
+    set file [open $report_file]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
 }

@@ -56,3 +56,33 @@ Each row is a run that decided something. The record named in the last column gi
      -
      - 444,000
      - ``tsp_placement.rst``
+   * - Top placement with fenced readout
+     - top
+     - placement
+     - +1.07
+     - 0
+     - +0.37 (ideal clocks)
+     - 1,708 tracks
+     -
+     - 438,000
+     - ``tsp_placement.rst``
+   * - First top routing, run 1
+     - top
+     - global route
+     -
+     -
+     -
+     - 965 edges
+     -
+     -
+     - ``tsp_routing.rst``
+   * - First top routing, run 5
+     - top
+     - GDS
+     - +0.673 (+0.473 flat)
+     - 0
+     - +0.064 (+0.050 flat)
+     - 0
+     - 0
+     - 451,420
+     - ``tsp_routing.rst``

@@ -30,3 +30,13 @@ XCHECK_RTL = $(if $(XCHECK_RTL_DIR),$(XCHECK_RTL_DIR)/tsp_pkg.sv \
 
 xcheck: $(XCHECK_RTL) tests/cases/reset_xcheck_tb.sv
 	env SIMULATE_LIST='$(SIMULATE_LIST)' CELL_MODELS='$(CELL_MODELS)' scripts/reset_xcheck.sh $(CHECKS)/xcheck $(XCHECK_RTL)
+
+# Equivalence of the routed top
+# The partitions are compared at their pins, as cells of their timing view.
+TOP_ONLY_RTL = $(filter-out rtl/quarter_%.sv rtl/tsp_quarter.sv,$(TOP_RTL))
+
+equiv-final-top: SYNTH_MACRO_LIBS = $(TOP_MACRO_LIBS)
+equiv-final-top: $(TSP_FINAL).odb
+	$(call prove_layout,$(CHECKS)/equiv_final_top,$(TSP_FINAL).v,tsp,clk reg_clk,$(TOP_ONLY_RTL),$(SYNTH_DIR)/top/stages)
+
+.PHONY: equiv-final-top

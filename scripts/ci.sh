@@ -71,17 +71,12 @@ step() {
 # Only a clean exit with a pass, a partial or an open verdict counts.
 signoff_function() {
     local status=0
-    signoff run "$1" --only lock,design,bench,mutants -j "$threads" --out "$2" || status=$?
+    signoff run "$1" --only lock,design,bench,coverage,mutants -j "$threads" --out "$2" || status=$?
     [ "$status" -eq 0 ] && tail -n 1 "$log_dir/$3.log" | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
 export threads log_dir
 export -f signoff_function
-
-# Return whether make knows a target
-has_target() {
-    ! make -n "$1" 2>&1 | grep -q "No rule to make target '$1'"
-}
 
 echo "ci: $threads threads, at most $step_limit s a step"
 
@@ -94,19 +89,20 @@ step tsp-function signoff_function signoff/tsp.toml "$log_dir/tsp_function" tsp-
 step quarter-flow make flow-quarter views-quarter check-quarter THREADS="$threads"
 step quarter-early make early-quarter
 
-# Top level as far as its stages go
+# Top level to GDS
 step tsp-synthesis make synth-top THREADS="$threads"
-for target in floorplan-tsp pdn-tsp place-tsp check-tsp early-tsp; do
-    if has_target "$target"; then
-        step "$target" make "$target" THREADS="$threads"
-    else
-        echo "ci: $target has no rule yet, not run"
-    fi
+for target in floorplan-tsp pdn-tsp place-tsp check-tsp early-tsp htree-tsp cts-tsp groute-tsp route-tsp \
+              eco-tsp final-tsp gds-tsp; do
+    step "$target" make "$target" THREADS="$threads"
 done
+
+# Flat timing and targets across both levels
+step --pending flat_timing flat-timing make flat-timing THREADS="$threads"
+step --pending targets targets make targets THREADS="$threads"
 
 # Equivalence of the last netlists
 step --pending equiv_final_quarter quarter-equivalence make equiv-final-quarter THREADS="$threads"
-step tsp-equivalence make equiv-synth-top THREADS="$threads"
+step --pending equiv_final_top tsp-equivalence make equiv-final-top THREADS="$threads"
 
 # Project simulations
 step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threads"

@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location in the layout flow"
+
+[[timing.macro_pin]]
+name = ["u_road_map*.u_macro/addr0*", "u_road_map*.u_macro/addr1*", "u_road_map*.u_macro/wmask0*",
+        "u_hit_buffer*.u_macro/addr0*", "u_hit_buffer*.u_macro/addr1*", "u_hit_buffer*.u_macro/wmask0*"]
+reason = "the SRAM views limit their address and mask pins to a 0.04 ns slew that no cell meets; the constraints hold the whole top, those pins too, to 0.5 ns"
