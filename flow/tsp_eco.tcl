@@ -20,6 +20,17 @@ report_scenes routed $results_dir/routed.slack
 set eco_setup_margin 0.02
 set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_routed_timing -setup_margin $eco_setup_margin -skip_hold -extract_args [list -ext_model_file $slow_rules]
+
+# Repair slew on the nets that the mode constraints hold still
+# The timer gives a net under case analysis no slew, as the scan enable's tree, but sign-off holds
+# it to the limits, so the ports are freed for one more round.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [all_inputs]
+}
+repair_routed_timing -rounds 1 -skip_hold -design_args [repair_design_options] \
+    -extract_args [list -ext_model_file $slow_rules]
+read_mode_constraints
 extract_parasitics -ext_model_file $slow_rules
 write_spef $results_dir/eco.spef
 read_spef $results_dir/eco.spef
