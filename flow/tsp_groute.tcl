@@ -47,6 +47,37 @@ close $file
 set overflow [overflow_edges $results_dir/congestion.rpt]
 puts "groute: $overflow gcell edges overflow"
 
+# Protect the partitions' inputs with a diode each
+# The partition's abstract gives its pins' gate and metal areas, which the antenna repair here does
+# not add to the top's wires, while sign-off does: three inputs broke the rule at up to 3.3 times
+# the ratio. A diode beside every input pin that a wire of the top drives covers them.
+global_route -start_incremental
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $quarter_cell} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver ne "NULL" && [[$driver getMaster] getName] eq $tie_cell} continue
+        lassign [$pin getAvgXY] found x y
+        set diode [odb::dbInst_create $block $diode_master antenna_[$inst getName]_[incr diodes]]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+    }
+}
+detailed_placement
+global_route -end_incremental
+puts "groute: $diodes diodes at the partitions' inputs"
+
 # Repair antennas on the global routes
 estimate_parasitics -global_routing
 repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin

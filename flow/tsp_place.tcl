@@ -210,6 +210,18 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Buffer the ports
+# Sign-off asks for a buffer between every switching port and the logic.
+buffer_ports -buffer_cell $port_buffer
+
+# Tie every constant load beside its pin
+# Synthesis drives the constant pins of the partitions and SRAMs (quarter_id, unused vote and
+# shift-table bits) from a few tie cells through buffers across the die. The timer gives a
+# constant no slew, so no repair sees those wires, but sign-off does. Each load gets a tie cell
+# of its own, and the buffers and ties that then drive nothing are removed.
+source $flow_dir/ties.tcl
+tie_constant_loads $block [[ord::get_db] findMaster $tie_cell]
+
 # Repair slew and load, with the tree of the scan enable
 estimate_parasitics -placement
 repair_design {*}[repair_design_options]
