@@ -39,3 +39,45 @@ reason = "the scan flops are swapped in and stitched by location in the layout f
 name = ["u_road_map*.u_macro/addr0*", "u_road_map*.u_macro/addr1*", "u_road_map*.u_macro/wmask0*",
         "u_hit_buffer*.u_macro/addr0*", "u_hit_buffer*.u_macro/addr1*", "u_hit_buffer*.u_macro/wmask0*"]
 reason = "the SRAM views limit their address and mask pins to a 0.04 ns slew that no cell meets; the constraints hold the whole top, those pins too, to 0.5 ns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.capture"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.capture"]
+modes = ["func"]
+reason = "reg_rst_n is asynchronous and enters only its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.capture[1]", "u_reg_reset_sync.capture[1]"]
+reason = "each domain's reset state is passed to the other domain as a level through a two-flop bit_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge", "u_reg_port.request"]
+reason = "request and acknowledge levels of the register port's handshake, each into a two-flop bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+to = ["u_config.access_write", "u_config.access_address", "u_config.access_wdata"]
+reason = "the held request is taken when the synchronized request level is seen, and does not change until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.response_rdata", "u_config.response_error"]
+to = ["u_reg_port.reg_rdata", "u_reg_port.reg_error"]
+reason = "the held response is taken when the synchronized acknowledge level is seen, and does not change until the request falls"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_quarter*.scan_in"]
+reason = "the partitions' flops take scan_in only while scan_en is 1, and scan_en is held at 0 in functional operation"
