@@ -261,7 +261,7 @@ include flow/tsp.mk
 # Whole sign-off of both levels from the sources, with the project's own checks
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_CHECKS = flat-timing targets equiv-final-quarter equiv-final-top scan-quarter-sim xcheck
+SIGNOFF_CHECKS = flat-timing targets equiv-final-quarter equiv-final-top scan-quarter-sim scan-top-sim xcheck
 
 signoff:
 	@status=0; \

@@ -40,3 +40,18 @@ equiv-final-top: $(TSP_FINAL).odb
 	$(call prove_layout,$(CHECKS)/equiv_final_top,$(TSP_FINAL).v,tsp,clk reg_clk,$(TOP_ONLY_RTL),$(SYNTH_DIR)/top/stages)
 
 .PHONY: equiv-final-top
+
+# Scan shift through the routed top and its four partitions
+# Chains 0 to 39 pass through the partitions, ten each, and 40 to 55 are the top's own.
+SCAN_TOP_NETLIST ?= $(TSP_FINAL).v
+SCAN_TOP_CHAINS ?= $(TSP)/place/chains.txt
+SRAM_MODELS = tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+scan-top-sim: $(TSP_FINAL).odb $(QUARTER_FINAL).odb
+	python3 scripts/scan_shift.py --netlist $(SCAN_TOP_NETLIST) --top tsp \
+	    $(foreach offset,0 10 20 30,--chains $(SCAN_QUARTER_CHAINS)+$(offset)) --chains $(SCAN_TOP_CHAINS) \
+	    --blocks $(QUARTER_FINAL).v --out $(CHECKS)/scan_top \
+	    --models $(CELL_MODELS) $(SRAM_MODELS) --define FUNCTIONAL --define 'UNIT_DELAY=#1' \
+	    --hold scan_en=1 --hold rst_n=1 --hold reg_rst_n=1 --simulator '$(SIMULATE_NETLIST_LIST)'
+
+.PHONY: scan-top-sim

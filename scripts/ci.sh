@@ -106,6 +106,7 @@ step --pending equiv_final_top tsp-equivalence make equiv-final-top THREADS="$th
 
 # Project simulations
 step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threads"
+step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
 step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
 
 finish 0
