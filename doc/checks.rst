@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Beside the sign-off command, the project runs a few checks of its own: the equivalence of the routed partition netlist with the RTL, a scan shift simulation through the partition's chains and a four-state simulation of the top after reset. Each is a make target in ``scripts/checks.mk``, and ``make ci`` runs them after the flow. Which tool runs each of them is listed in ``tools/README.rst``.
+Beside the sign-off command, the project runs checks of its own: the equivalence of both routed netlists with the RTL, scan shift simulations through the partition's chains and through the top with its four partitions, a four-state simulation of the top after reset, flat timing across both levels, and the targets that sign-off does not judge across the levels. Each is a make target in ``scripts/checks.mk`` or ``scripts/targets.mk``, and ``make ci`` runs them after the flow. ``make signoff`` rebuilds both levels to GDS, runs the sign-off command whole on ``tsp_quarter`` and then on ``tsp``, and runs every one of these checks, failing at the end if any of them failed. Which tool runs each of them is listed in ``tools/README.rst``.
 
 Continuous integration
 ----------------------
@@ -18,7 +18,7 @@ Continuous integration
      - ``make tools-present``
      - the four tools are installed
    * - ``quarter-function``, ``tsp-function``
-     - ``signoff run signoff/<level>.toml --only lock,design,bench,mutants``
+     - ``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants``
      - the run exits 0 with ``SIGNOFF PASS``, ``PARTIAL`` or ``OPEN``
    * - ``quarter-flow``
      - ``make flow-quarter views-quarter check-quarter``
@@ -29,23 +29,26 @@ Continuous integration
    * - ``tsp-synthesis``
      - ``make synth-top``
      - the top synthesizes with the partition as a block
-   * - ``floorplan-tsp`` to ``early-tsp``
-     - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``
-     - each stage that ``flow/tsp.mk`` defines passes, and a stage without a rule is reported and left out
+   * - ``floorplan-tsp`` to ``gds-tsp``
+     - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``, ``htree-tsp``, ``cts-tsp``, ``groute-tsp``, ``route-tsp``, ``eco-tsp``, ``final-tsp``, ``gds-tsp``
+     - each stage passes: the global routes end clean, the router leaves no violation, and the routed top has no negative slack and no limit violation in either mode at either corner
+   * - ``flat-timing``, ``targets``
+     - ``make flat-timing``, ``make targets``
+     - flat timing and every target pass (below)
    * - ``quarter-equivalence``
      - ``make equiv-final-quarter``
      - the routed partition netlist is proved equal to the RTL
    * - ``tsp-equivalence``
-     - ``make equiv-synth-top``
-     - the synthesized top is proved equal to the RTL
-   * - ``quarter-scan``
-     - ``make scan-quarter-sim``
-     - every chain of the routed partition shifts its patterns
+     - ``make equiv-final-top``
+     - the routed top netlist is proved equal to the RTL
+   * - ``quarter-scan``, ``tsp-scan``
+     - ``make scan-quarter-sim``, ``make scan-top-sim``
+     - every chain of the routed partition, and every chain of the routed top with its four partitions, shifts its patterns
    * - ``reset-xcheck``
      - ``make xcheck``
      - no control output of the top is unknown after reset
 
-The sign-off command reads ``signoff/pending`` itself and reports ``SIGNOFF OPEN`` when everything that failed is listed there. The project's own checks have the keys ``equiv_final_quarter``, ``scan_shift_sim`` and ``four_state_sim``. A failing check whose key is listed does not stop CI and is counted as skipped, and a passing check whose key is still listed is reported, because its row must then be removed.
+The sign-off command reads ``signoff/pending`` itself and reports ``SIGNOFF OPEN`` when everything that failed is listed there. The project's own checks have the keys ``equiv_final_quarter``, ``equiv_final_top``, ``scan_shift_sim``, ``four_state_sim``, ``flat_timing`` and ``targets``. A failing check whose key is listed does not stop CI and is counted as skipped, and a passing check whose key is still listed is reported, because its row must then be removed.
 
 Every step runs with 4 threads (``CI_THREADS``) and is stopped after 3600 s (``CI_STEP_TIMEOUT``), which counts as a failure. CI must stay well under 180 minutes and aims at 30. The time of a run from a fresh clone is given under Results.
 
@@ -64,7 +67,7 @@ To see the check fail, give it a copy of the routed netlist in which one ``nand2
 
 Line 76004 held the instance ``_26231_`` in the netlist that was checked. The run ended with exit 1 (not equivalent), named ``cand_data[0]`` as the first output that differs and the changed cell as the likely cause.
 
-The top is not routed yet, so its last netlist is the synthesized one, which ``make equiv-synth-top`` proves. The top has two clocks, so that job turns the checker's control rule off and leaves glitches and clock-domain crossings to the sign-off command's crossings check.
+``make equiv-final-top`` proves ``build/tsp/final/tsp.v`` equal to the top's RTL in the same way. The four partitions and the eight SRAMs are compared at their pins, as cells of their timing views, so the top's RTL is read without the partition's modules. The top has two clocks, so the job turns the checker's control rule off and leaves glitches and clock-domain crossings to the sign-off command's crossings check. The last run was equivalent, with 12 boxes compared at their pins.
 
 Scan shift simulation
 ---------------------
@@ -79,7 +82,7 @@ To see the check fail, cut the scan input of one flop in a copy of the netlist a
 
 Line 123282 held the scan input of ``g_layer[4].g_other.u_layer.array1_bits[66]`` on chain 0. Chain 0 then gave an unknown value on all of its 631 bits, the other nine chains passed, and the target failed. A chain report in which chain 3 is one flop longer than built (``SCAN_QUARTER_CHAINS``) also failed, because ``scan_out`` of that chain was known after 314 shifts and 290 of its 631 bits were wrong.
 
-The script takes a netlist, its top's name and one or more chain reports, each with an offset for its chain numbers, so it also serves the top with its four partitions. That run waits for the routed top (see Not checked yet).
+``make scan-top-sim`` runs the same script on the routed top with the routed partition netlist under ``--blocks``, the SRAM models of ``tb/macros``, and ``rst_n`` and ``reg_rst_n`` held at 1. Chains 0 to 39 pass through the partitions, so the partition's chain report is given four times, with offsets of 0, 10, 20 and 30, and chains 40 to 55 come from the top's report. Both clocks shift at 40 ns. The last run passed all 56 chains, from 89 to 427 flops.
 
 Four-state reset check
 ----------------------
@@ -110,6 +113,84 @@ To see the check fail, remove the reset of one output register in a copy of the 
     make xcheck XCHECK_RTL_DIR=build/checks/xcheck_bad/rtl
 
 ``trk_valid`` was then unknown from the first sample at 26.73 ns until the reset ended, 19 samples failed and the target failed.
+
+Flat timing across the levels
+-----------------------------
+
+``make flat-timing`` times the top with its four partitions flat, on extracted parasitics, in each mode at ``ss_100C_1v60`` and ``ff_n40C_1v95``. Each run is a session of the layout tool with one corner loaded (``scripts/flat_timing.tcl``). It reads the top's final netlist and SPEF (``build/tsp/final/tsp.v``, ``tsp_<corner>.spef``), the partition's final netlist once, and the partition's SPEF under each of ``u_quarter0`` to ``u_quarter3``. It then reads the mode's top constraints with propagated clocks through the H-tree and the partitions' own trees. The SRAMs have typical views only, which are copied without their 0.04 ns pin limit, as the layout flow does, and derated by the constraints, so every figure that rests on them is an estimate. Run ``make final-quarter final-tsp`` first, because those runs write the SPEF files.
+
+A run fails when an input is missing, when a timed driver lacks parasitics, when a report has a line that cannot be parsed, on negative setup or hold slack, on an unconstrained endpoint and on an unclocked register. An endpoint that no path reaches, behind inputs from which the constraints cut every path, is counted apart. In ``func`` those are the 56 scan inputs.
+
+.. list-table:: Figures of each run (``build/checks/flat_timing/<mode>_<corner>.summary``)
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``clock_insertion``
+     - latest late arrival of ``clk`` at any register clock pin, the SRAMs' included
+   * - ``clock_skew``
+     - spread of the late rising arrivals over every ``clk`` flop of both levels
+   * - ``tap_spread_late``, ``tap_spread_early``
+     - spread of the arrivals at the four partitions' ``clk`` pins
+   * - ``ghost <from>-><to>``
+     - bits, worst setup and worst hold slack of the ghost paths in one direction
+
+``make flat-timing-quarter`` runs the same script on the partition alone and prints its figures beside those of the flow's routed timing. On the partition of the first sign-off both gave the same setup and hold slack in all four runs (for example +0.372 and +0.496 ns in ``func`` at ``ss_100C_1v60``).
+
+To see a run fail, leave out the candidates' output delays::
+
+    mkdir -p build/checks/flat_timing/bad
+    sed '/cand_valid cand_data/d' constraints/tsp_quarter_func.sdc > build/checks/flat_timing/bad/tsp_quarter_func.sdc
+    make flat-timing-quarter QUARTER_FUNC_SDC=build/checks/flat_timing/bad/tsp_quarter_func.sdc \
+        FLAT_TIMING_DIR=build/checks/flat_timing/bad
+
+Both ``func`` runs then failed with 17 unconstrained endpoints. With a partition SPEF from which one net was deleted (``FLAT_QUARTER_SPEF_PREFIX``), the run failed on a driver without parasitics. With the placed top's netlist and no top SPEF, every run failed. On the routed top, flat timing found a setup miss of 0.080 ns from the register port's held write data into quarter 2's shift table, which the top timed with the partition's view did not show (``runs/tsp_routing.rst``).
+
+Targets across the levels
+-------------------------
+
+``make targets`` runs ``scripts/check_floorplan.tcl`` on the final DEF of both levels and then ``scripts/targets.py``, which reads the reports below and fails on any miss or on any report that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Read from
+     - Limit
+   * - Hold buffer area, each level
+     - ``final/layout.txt``
+     - under 2% of the cell area
+   * - Starting utilization of the partition, final figure reported
+     - floorplan check, ``final/layout.txt``
+     - 60%
+   * - Partition width over height
+     - ``build/quarter/views/tsp_quarter.lef``
+     - 1.0 to 1.25
+   * - Keep-out and chains at each level
+     - floorplan check on the final DEF
+     - no cell or supply wire inside, chains intact
+   * - Gaps between neighbouring macros
+     - COMPONENTS of the top's final DEF, Macros table of the floorplan document
+     - partition channels at most 50 um, SRAMs at least 60 um apart, every gap as in the document
+   * - Chain lengths, with the partition's chains four times
+     - both ``chains.txt``
+     - at most 450 flops
+   * - Insertion delay, skew, tap spread and ghost hold in each flat run
+     - flat timing summaries
+     - 7.0 ns, 0.8 ns, 150 ps, six directions of 16 bits with no negative hold
+   * - Static drop per rail, both levels added
+     - ``build/tsp/ir`` at each partition, the partition's own sign-off report
+     - under 3%
+
+The partition's sign-off report counts only if it was made on the current final DEF of the partition. To see the targets fail, give the script a hold share of 2.08%, a skew of 0.900 ns, a flat run without one ghost direction, a VDD voltage of 1.744 V at ``u_quarter2`` and a top chain of 451 flops::
+
+    make targets TARGETS_DIR=build/checks/targets_bad TOP_LAYOUT_REPORT=build/checks/targets_bad/layout.txt \
+        FLAT_TIMING_DIR=build/checks/targets_bad/flat TOP_IR_DIR=build/checks/targets_bad/ir \
+        TOP_CHAINS_REPORT=build/checks/targets_bad/chains_top.txt
+
+Each of these targets then failed (``ir_drop_VDD`` at 3.125%), and a partition sign-off report made on the placed DEF was refused. On the routed top, the check of the macro gaps against the floorplan document failed until the document took the 2420 um die.
+
+The floorplan check looks for cells and supply wires in the keep-out, not for signal wires. Those are kept out by the obstruction on li1 to met4 that the floorplan puts there, and the sign-off command's routing check traces every wire.
 
 Results
 -------
@@ -158,6 +239,5 @@ The two sign-off runs take 40 of the 43 minutes. Most of that is the build of th
 Not checked yet
 ---------------
 
-* The scan shift simulation of the top with its four partitions, which needs the routed top and its chain report. Run it with the top's netlist, the partition netlist under ``--blocks``, and the top's report with the partition's report given four times as ``chains.txt+0`` to ``chains.txt+30``, holding ``rst_n`` and ``reg_rst_n`` at 1.
-* The equivalence of a routed top, which does not exist yet. ``equiv-synth-top`` proves the synthesized one.
-* The floorplan and scan check of the top (``check-tsp``), which has no rule yet.
+* The project's floorplan check does not trace signal wires through the keep-out. The obstruction on li1 to met4 keeps the router out, and the sign-off command's routing check traces every wire.
+* The top's static drop is judged with 110 mW for each partition, an estimate scaled from the top's power per cell, because the partition's timing view carries no power. The partition's own sign-off run measured 9.1 mW with the bench's workload, so the figure errs on the high side.

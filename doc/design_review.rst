@@ -41,12 +41,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Road map 3's port 0 faces the die's north edge, where no region was planned, and the read-address pins are not in the channels.
      - medium
      - A north write strip of 80 um above road map 3, a local register stage at each port 0, and the read-address register at each channel's east end, reaching the macro through a 40 um gap.
-     - the placed and routed top, its layout picture and congestion map (``runs/``)
+     - the routed top, its layout picture and the congestion reports of the global route (``runs/tsp_routing.rst``, Review findings in the layout)
    * - R7
      - The clock trunk's path north is blocked by the east hit-buffer stack, and met5 cannot carry a northbound trunk.
      - medium
      - The clk pin sits in a lane between the keep-out and the east stack, and the trunk runs north on met4 in that lane, jogs east in the south band and goes up the vertical channel.
-     - the H-tree script's tap report at ss and ff, and the routed top with nothing in the keep-out below met5
+     - the routed top's tap report at ss and ff and flat timing (taps within 1 ps), and the floorplan check on the final DEF (nothing in the keep-out), ``runs/tsp_routing.rst``
    * - R8
      - Eight chains of 450 flops per partition overflow at ``PHI0_BINS`` = 20.
      - low
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - 133 stub pins of pairs 0 and 1 do not fit the 120 um mouth of channel A.
      - low
      - Stub pins are spread along the west edge over the height of their pair's two road maps.
-     - the floorplan and scan check in CI (pin sides) and the routed top
+     - the floorplan and scan check in CI (pin sides) and the routed top's global route (``runs/tsp_routing.rst``)
    * - R10
      - ``scan_out`` has no budget in ``func``.
      - low

@@ -426,7 +426,7 @@ A session reads one corner only (``CORNER``, with ``CORNER_LIB`` for the cells),
 Results of the current build
 ----------------------------
 
-The build used the top netlist of 26,011 synthesized cells and the partition's abstract and views of 627.90 x 508.64 um. Timing rests on placement parasitics with ideal clocks, and the global route is a check after placement, not a routed design.
+The build used the partition's abstract and views of 627.90 x 508.64 um. Figures after placement rest on placement parasitics with ideal clocks, and the routed figures on extracted parasitics with the partition's timing views. The routing record (``runs/tsp_routing.rst``) gives the flat figures and how they were reached.
 
 .. list-table::
    :header-rows: 1
@@ -436,20 +436,22 @@ The build used the top netlist of 26,011 synthesized cells and the partition's a
    * - Die, core
      - 2420 x 2420 um, 2400 x 2400 um (5.76 mm2)
    * - Placed cells (without taps), area
-     - 41,772 cells, 0.438 mm2
-   * - Utilization of the core outside the macros
-     - 17.6%
-   * - Cells, taps and macros over the core
-     - 64.6%
+     - 41,564 cells, 0.436 mm2
+   * - Utilization of the core outside the macros, placed
+     - 16.9%
+   * - Cells, taps and macros over the core, placed
+     - 63.5%
    * - Taps
-     - 32,100
-   * - Worst setup slack at ss_100C_1v60, ideal clocks
-     - 1.07 ns (total 0)
-   * - Worst hold slack, ideal clocks
-     - 0.37 ns
-   * - Global-route overflow after placement
-     - 1,708 tracks, 2.7% of the die above capacity
-   * - Runtime of floorplan, power grid, placement, congestion, H-tree, drop
-     - 0, 1, 26, 9, 3 and 1 s
-
-What is left of the overflow lies in two places. In the lower half of the block's vertical channel, pair 3's write data to ``u_hit_buffer3`` share 49 um with the candidates and the read data of quarters 1 and 2. At the north-west corner of the keep-out, the register read-back of the configuration logic (road-map read data, the window table's result and the quarters' read data) meets at the response register. Both follow from the RTL's structure, and the run record of the top's placement gives the changes proposed for them. Routing, the timing of the clock trees against each other on extracted wires, and every figure after placement are not checked yet.
+     - 33,264
+   * - Worst setup and hold slack after placement, ideal clocks
+     - 0.70 ns, 0.50 ns
+   * - Global-route overflow after placement, and after repair at global route
+     - 0, 0
+   * - Routed cells (without taps, diodes and fillers), area
+     - 43,556 cells, 0.452 mm2
+   * - Routed setup slack at ss_100C_1v60, hold slack at ff_n40C_1v95
+     - 0.354 ns, 0.107 ns
+   * - Router and antenna violations
+     - 0, 0
+   * - Runtime from floorplan to GDS on 8 threads
+     - about 3 minutes
