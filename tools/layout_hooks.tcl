@@ -19,3 +19,19 @@ proc repair_design_options {} {
 proc check_routed_wiring {} {
     check_wiring
 }
+
+# Repair setup on extracted wires, routing and extracting each round again
+proc repair_routed_setup {setup_margin rules_file} {
+    repair_routed_timing -setup_margin $setup_margin -skip_hold -extract_args [list -ext_model_file $rules_file]
+}
+
+# Repair slew and load on extracted wires in one more round
+proc repair_routed_limits {rules_file} {
+    repair_routed_timing -rounds 1 -skip_hold -design_args [repair_design_options] \
+        -extract_args [list -ext_model_file $rules_file]
+}
+
+# Mend what markers the router left and return how many remain
+proc mend_route_markers {} {
+    return [finish_route]
+}
