@@ -19,7 +19,7 @@ report_scenes routed $results_dir/routed.slack
 # Setup is aimed 20 ps past the limit, which the extraction of sign-off can take back.
 set eco_setup_margin 0.02
 set_placement_padding -masters $tie_cell -left 1 -right 1
-repair_routed_timing -setup_margin $eco_setup_margin -skip_hold -extract_args [list -ext_model_file $slow_rules]
+repair_routed_setup $eco_setup_margin $slow_rules
 
 # Repair slew on the nets that the mode constraints hold still
 # The timer gives a net under case analysis no slew, as the scan enable's tree, but sign-off holds
@@ -28,8 +28,7 @@ foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [all_inputs]
 }
-repair_routed_timing -rounds 1 -skip_hold -design_args [repair_design_options] \
-    -extract_args [list -ext_model_file $slow_rules]
+repair_routed_limits $slow_rules
 read_mode_constraints
 extract_parasitics -ext_model_file $slow_rules
 write_spef $results_dir/eco.spef
@@ -39,7 +38,7 @@ file delete $results_dir/routed.spef $results_dir/eco.spef
 
 # Check the routes and save the stage
 file delete $results_dir/route_drc.rpt
-set violations [finish_route]
+set violations [mend_route_markers]
 puts "eco: $violations router violations"
 set antennas [check_antennas -report_file $results_dir/antenna.rpt]
 puts "eco: $antennas antenna violations"
