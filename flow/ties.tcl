@@ -78,7 +78,7 @@ proc tie_constant_loads {block tie_master} {
             foreach load $loads {
                 lassign $load pin level
                 set name tie_[incr count]
-                set new_net [odb::dbNet_create $block $name]
+                set new_net [odb::dbNet_create $block constant_$count]
                 set new_tie [odb::dbInst_create $block $tie_master $name]
                 [$new_tie findITerm [lindex {LO HI} $level]] connect $new_net
                 if {[string match *dbBTerm* $pin]} {
