@@ -12,7 +12,7 @@ TSP_MACRO_LEFS = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 
 $(eval $(call layout_stage,tsp,floorplan,$(tsp_NETLIST),flow/tsp_floorplan.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC)))
 $(eval $(call layout_stage,tsp,pdn,$(TSP)/floorplan/floorplan.odb,flow/tsp_pdn.tcl,$(TSP_LOAD)))
-$(eval $(call layout_stage,tsp,place,$(TSP)/pdn/pdn.odb,flow/tsp_place.tcl,$(TSP_LOAD) flow/scan.tcl $(TOP_FUNC_SDC)))
+$(eval $(call layout_stage,tsp,place,$(TSP)/pdn/pdn.odb,flow/tsp_place.tcl,$(TSP_LOAD) flow/scan.tcl flow/ties.tcl $(TOP_FUNC_SDC)))
 $(eval $(call layout_stage,tsp,htree,$(TSP)/place/place.odb,flow/tsp_htree.tcl,$(TSP_LOAD) flow/tsp_clock_report.tcl))
 
 # Global route of the placed top
