@@ -33,7 +33,8 @@ export THREADS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB TYPICAL_LIB FAST_LIB DONT_U
 # Sources
 RTL_PACKAGE = rtl/tsp_pkg.sv
 RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
-QUARTER_RTL ?= $(RTL_FILES)
+# The partition reads only its own modules, so a change of the top alone leaves its layout as it is.
+QUARTER_RTL ?= $(RTL_PACKAGE) rtl/clock_gate.sv $(sort $(wildcard rtl/quarter_*.sv)) rtl/tsp_quarter.sv
 TOP_RTL ?= $(RTL_FILES)
 QUARTER_FUNC_SDC = constraints/tsp_quarter_func.sdc
 QUARTER_SHIFT_SDC = constraints/tsp_quarter_shift.sdc

@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A road-map write is moving into the port-0 registers when ``rst_n`` falls just before a clock edge. The synchronizer's output changes at an arbitrary point in the cycle, and the address and write-enable registers see the reset on different edges, so word 0 is overwritten.
      - high
      - Each reset synchronizer is followed by two flops without reset, and all other logic resets from the last one, so the assertion reaches the logic at a clock edge. The minimum reset length (150 ns) includes these cycles.
-     - ``test=resets``, phase 5: ``rst_n`` in each ``clk`` cycle of a register transfer, against the outcomes of the interface document. A read-back of word 0 after each case is not part of the bench yet (``signoff/pending``, ``bench_release_cycles``).
+     - ``test=resets``, phases 5 and 6: each reset in each ``clk`` cycle of a road-map write, then a read of word 0 of that road map, which must be unchanged
    * - S3
      - A triplet shift of -2 at column 0 needs column -2, which a partition of P+2 columns does not store, so a real road at a quarter boundary is not confirmed.
      - medium
@@ -110,13 +110,13 @@ The changes S1 to S4 were read by a reviewer who had no part in them, with only 
    * - C3
      - After ``reg_rst_n`` the arming rule depends on whether the ``reg_req`` sample flop is reset. With a reset it arms on the reset value and serves a request that was held through the reset.
      - medium
-     - The sample flop has no reset. The interface gives the first sample that the port acts on (end of cycle 3 after the release) and the outcome for each cycle.
-     - ``test=resets``, phase 3: an access in the first cycle after each reset ends. A request in each of cycles 1 to 6 after the release is not tested yet (``signoff/pending``, ``bench_release_cycles``).
+     - The port takes ``reg_req`` from the pin and arms only after it has seen ``reg_req`` low. The interface gives the first sample that the port acts on (end of cycle 4 after the release) and the outcome for each cycle. The document first said cycle 3, for a sample flop that the RTL does not have, and the bench's sweep found the difference.
+     - ``test=resets``, phases 3 and 9: an access in the first cycle after each reset ends, and a request in each of cycles 1 to 6 after each reset's release
    * - C4
      - A strobe in the first cycle after ``rst_n`` rises is ignored, because the logic is still in reset, while the interface said that the first strobe after the reset starts the first event.
      - medium
      - The interface states that strobes up to cycle 3 after the release are ignored and that the first strobe in cycle 4 or later starts the first event. The input register's strobe and valid bits reset synchronously, which makes this exact.
-     - ``test=irregular``, phase 3: strobes and stubs during the reset and before the first strobe after it. A strobe in each of cycles 1 to 6 after the release is not tested yet (``signoff/pending``, ``bench_release_cycles``).
+     - ``test=irregular``, phase 3: strobes and stubs through cycle 3 after the release; ``test=resets``, phase 8: a strobe in each of cycles 1 to 6 after ``rst_n``
    * - C5
      - The note on dropped stubs counted the cycles from a stub's earliest cycle, which can lie before +25, so a correct record with idle cycles before +25 contradicted it.
      - low

@@ -370,7 +370,7 @@ Accesses that meet the pipeline
    * - Read of a road-map word while stubs look it up
      - Both reads return the stored word.
    * - Write to ``SHIFT`` or ``WINDOW`` while an event uses the table
-     - The order is free for each entry: an event that is in progress uses the old or the new value of each entry. Events whose slot 0 comes after ``reg_ack`` use the new value.
+     - The order is free for each entry: an event that is in progress uses the old or the new value of each entry. Each track loads its window entry at its own cycle (+13+t for track t), so for ``WINDOW`` the earlier tracks of an event may use the old value and the later ones the new value, never the other way round. Events whose slot 0 comes after ``reg_ack`` use the new value.
    * - Write 1 to a ``STATUS`` flag in the cycle in which the pipeline sets it
      - The flag stays set, because setting wins.
    * - Read of ``STATUS`` or ``EVENTS`` while the pipeline changes them
@@ -397,7 +397,7 @@ Cycles after a release are counted in the clock of that reset. Cycle 0 is the cy
    * - ``reg_rst_n`` low
      - Within 3 ``reg_clk`` cycles ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0, and they stay 0 while the domain is in reset. An access that is in progress is cut, and a write may or may not have taken effect. An acknowledge can still complete an access normally in the first cycles of the reset. The track-finding pipeline runs on without change.
    * - ``reg_rst_n`` released
-     - The port samples ``reg_req`` at every rising edge. The first sample that it acts on is the one taken at the end of cycle 3 after the release. If that sample is high, the request is answered with ``reg_ack`` and ``reg_error`` high and is not passed on. The port then waits for ``reg_req`` low. A request that rises in cycle 4 or later is served normally. You should therefore lower ``reg_req`` during the reset, repeat a write that was cut, and start the next access after cycle 3.
+     - The port samples ``reg_req`` at every rising edge. The first sample that it acts on is the one taken at the end of cycle 4 after the release. If that sample is high, the request is answered with ``reg_ack`` and ``reg_error`` high and is not passed on. The port then waits for ``reg_req`` low. A request that rises in cycle 5 or later is served normally. You should therefore lower ``reg_req`` during the reset, repeat a write that was cut, and start the next access after cycle 4.
 
 Scan
 ----

@@ -278,7 +278,7 @@ The kept roads form a vector of 8P bits ranked by ``b * P + c``. The encoder sen
 Register port and crossings
 ---------------------------
 
-``tsp_reg_port`` samples ``reg_req`` on ``reg_clk``. When it is armed and idle, it copies ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers and raises an internal request level. ``tsp_config`` takes that level through a ``bit_sync``, makes the access, holds the read data and the error bit, and raises an acknowledge level. ``tsp_reg_port`` takes that back through a ``bit_sync`` and drives ``reg_ack``, ``reg_rdata`` and ``reg_error``. An access takes four clk cycles after the request level is seen: the act, the road-map read, the read data taken, and the acknowledge. The window-table and shift-table read data pass a register on the way, because the window table's read mux is spread over the readout. The address is held from the start of the access, so those registers hold the addressed word by the last step. Both levels return to 0 in the same way, so each side changes its held data only while the other does not sample it. The held read data and error bit have no reset. A read that the clk side has finished when ``rst_n`` falls is therefore still taken correctly, although the reset clears the acknowledge level before the reg_clk side has seen the reset. The ``reg_req`` sample flop has no reset either, so the first sample that the port acts on after its own reset is a real one.
+``tsp_reg_port`` samples ``reg_req`` on ``reg_clk``. When it is armed and idle, it copies ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers and raises an internal request level. ``tsp_config`` takes that level through a ``bit_sync``, makes the access, holds the read data and the error bit, and raises an acknowledge level. ``tsp_reg_port`` takes that back through a ``bit_sync`` and drives ``reg_ack``, ``reg_rdata`` and ``reg_error``. An access takes four clk cycles after the request level is seen: the act, the road-map read, the read data taken, and the acknowledge. The window-table and shift-table read data pass a register on the way, because the window table's read mux is spread over the readout. The address is held from the start of the access, so those registers hold the addressed word by the last step. Both levels return to 0 in the same way, so each side changes its held data only while the other does not sample it. The held read data and error bit have no reset. A read that the clk side has finished when ``rst_n`` falls is therefore still taken correctly, although the reset clears the acknowledge level before the reg_clk side has seen the reset. ``tsp_reg_port`` takes ``reg_req`` straight from the pin, which saves a cycle of every access. Its logic leaves reset at the end of cycle 4 after ``reg_rst_n`` rises, so a request that is high then is seen at once and refused.
 
 Each side also passes its own reset state to the other through a ``bit_sync``. The state is taken from the last asynchronously cleared stage of the side's ``reset_sync``, which clears as soon as the reset asserts, so the other side learns of the reset before the logic behind it is cleared. While the clk side is in reset, ``tsp_reg_port`` ends a transfer in progress, or a new one, with an error. After its own reset, ``tsp_reg_port`` is armed only once it has seen ``reg_req`` low.
 
