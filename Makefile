@@ -180,6 +180,8 @@ final-quarter: $(foreach run,$(QUARTER_ROUTED_TIMING),$(QUARTER)/final/$(run).su
 	@awk '$$2 != 0 {print "final-quarter: routing " $$1 " is " $$2; failed = 1} END {exit failed}' $(QUARTER)/route/route.txt
 	@awk '/^hold cells/ && $$6 >= 2 {print "final-quarter: hold cells take " $$6 "% of the cell area"; failed = 1} END {exit failed}' \
 	    $(QUARTER)/final/layout.txt
+	@! grep -HE "WARNING STA-[0-9]+\].*(not found|does nothing|is empty)" $(foreach run,$(QUARTER_ROUTED_TIMING),$(QUARTER)/final/$(run).log) \
+	    || { echo "final-quarter: a constraint matches nothing"; exit 1; }
 
 # GDS of the partition, with its pins drawn on the metal layers
 $(QUARTER_FINAL).gds: $(QUARTER_FINAL).def flow/gds_merge.py

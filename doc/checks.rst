@@ -52,6 +52,8 @@ The sign-off command reads ``signoff/pending`` itself and reports ``SIGNOFF OPEN
 
 Every step runs with 4 threads (``CI_THREADS``) and is stopped after 3600 s (``CI_STEP_TIMEOUT``), which counts as a failure. CI must stay well under 180 minutes and aims at 30. The time of a run from a fresh clone is given under Results.
 
+The flow's own final targets (``final-quarter``, ``final-tsp``) also fail when a routed timing run warns that a constraint matches nothing (a port, pin or clock not found, or an exception whose list is empty). To see that fail, a copy of the partition's ``func`` constraints with ``set_false_path -from [get_pins nothing/X]`` added was timed on the routed partition (``build/checks/sdc_bad``), and its log gave ``pin 'nothing/X' not found`` and ``set_false_path does nothing``, which the check's pattern matched.
+
 Equivalence of the routed partition
 -----------------------------------
 

@@ -311,3 +311,20 @@ Modes
 ~~~~~
 
 ``func`` times ``clk`` at 8.91 ns and ``reg_clk`` at 50 ns. ``shift`` holds ``scan_en`` at 1 and both resets inactive, and times both clocks at 40 ns (25 MHz). Scan chains hold at most 450 flip-flops and never mix clocks. Each partition has 10 chains and the top 16, so the top's ports are ``scan_in[55:0]`` and ``scan_out[55:0]``, and partition q owns bits 10q to 10q+9. In ``func`` nobody observes ``scan_out``, so the ``func`` constraints give it a delay and a false path with that reason.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``3a9471b`` on, with ``PHI0_BINS`` = 16 and this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+   * - ``tsp``
+     - die 2420 x 2420 um, core 2400 x 2400 um
+   * - ``tsp_quarter``
+     - 627.90 x 508.64 um, placed four times
+
+An RTL change after the freeze needs a reason from a report, a review or a failing test, and its commit names that reason.

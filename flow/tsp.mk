@@ -116,6 +116,8 @@ final-tsp: $(foreach run,$(TSP_ROUTED_TIMING),$(TSP)/final/$(run).summary)
 	@awk '$$2 != 0 {print "final-tsp: routing " $$1 " is " $$2; failed = 1} END {exit failed}' $(TSP)/eco/route.txt
 	@awk '/^hold cells/ && $$6 >= 2 {print "final-tsp: hold cells take " $$6 "% of the cell area"; failed = 1} END {exit failed}' \
 	    $(TSP)/final/layout.txt
+	@! grep -HE "WARNING STA-[0-9]+\].*(not found|does nothing|is empty)" $(foreach run,$(TSP_ROUTED_TIMING),$(TSP)/final/$(run).log) \
+	    || { echo "final-tsp: a constraint matches nothing"; exit 1; }
 
 # GDS of the top, with the SRAMs' and the partition's layouts
 TSP_GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \

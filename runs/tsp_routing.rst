@@ -1,7 +1,7 @@
 Top level: first routing
 ========================
 
-The top was taken from its placement through the H-tree, the trees of its own registers, global routing with repair, detailed routing, a timing ECO stage and the final database to GDS (``make final-tsp gds-tsp``). The whole flow takes about three minutes on 8 threads, so every change below was judged on a complete run. Figures are from the last run, on the RTL of commit ``9f503e4`` and the partition of commit ``240a972``. They rest on the SRAMs' typical-only views with 10% derates, so they are estimates.
+The top was taken from its placement through the H-tree, the trees of its own registers, global routing with repair, detailed routing, a timing ECO stage and the final database to GDS (``make final-tsp gds-tsp``). The whole flow takes about three minutes on 8 threads, so every change below was judged on a complete run. Figures are from the last run, on the RTL of commit ``3a9471b`` and the flow of commit ``COMMIT_PLACEHOLDER``. They rest on the SRAMs' typical-only views with 10% derates, so they are estimates.
 
 Global route overflow
 ---------------------
@@ -71,6 +71,17 @@ Partition output slew
 
 The first complete run had 86 slew violations at ``ss_100C_1v60``, at the partitions' candidate, shift-table and ghost outputs and at the buffers behind them (0.77 ns against the top's 0.5 ns). The partition's view gave 0.72 ns at no load, because nothing held its outputs to a limit. The partition's constraints now set 0.5 ns on its outputs, and its view gives 0.05 ns at small loads.
 
+Sign-off findings
+-----------------
+
+The first sign-off run of the routed top without the function group (``signoff run signoff/tsp.toml --only logic,timing,layout,decks,levels``) found five faults that the flow's own reports had not shown:
+
+- 298 ports met logic with no buffer between. The top's placement now buffers its ports, as the partition's does.
+- 107 slew misses of up to 1.08 ns at ``ss_100C_1v60`` on constant nets: the partitions' ``quarter_id`` pins and the unused bits of the vote and shift-table buses, driven across the die from two tie cells through buffers. The timer gives a constant no slew, so no repair saw them. Every constant load now has a tie cell of its own beside its pin (234 of them, ``flow/ties.tcl``). The partition had the same fault at ``cand_data[4]`` (0.89 ns), mended in the same way.
+- 86 slew misses at the partitions' candidate, shift-table and ghost outputs, with 0.72 ns at no load in the partition's view. The partition's constraints now hold its outputs to 0.5 ns.
+- Three antenna faults at partition inputs (ratios of 888, 1313 and 3443 against 400 and 2774). The antenna repair does not add the pins' areas from the abstract, so every partition input that the top drives now gets a diode (856).
+- Two unconstrained endpoints, ``u_config.shift_read[3]`` and ``[7]``, behind partition outputs that are tied and so have no timing arc. The register now holds only the shift fields. The same run listed 134 clock-domain crossings, which ``signoff/tsp.toml`` now names with their schemes.
+
 Result
 ------
 
@@ -81,10 +92,10 @@ Result
      - Value
      - From
    * - Setup, ``func`` at ``ss_100C_1v60``
-     - +0.673 ns (top with the partition views), +0.473 ns (flat)
+     - +0.354 ns with the partitions' views, +0.354 ns flat
      - ``make final-tsp``, ``make flat-timing``
    * - Hold, ``ff_n40C_1v95``
-     - +0.064 ns (``func``), +0.050 ns (``shift``, flat)
+     - +0.107 ns with the views (``shift``), +0.082 ns flat (``shift``)
      - same
    * - Slew, capacitance and fanout violations
      - 0
@@ -93,24 +104,21 @@ Result
      - 0, 0, 0
      - ``build/tsp/eco/route.txt``
    * - Insertion delay, skew over 18,976 main-clock flops of both levels
-     - 5.729 ns, 0.336 ns at ``ss_100C_1v60``
+     - 5.495 ns, 0.244 ns at ``ss_100C_1v60``
      - ``make targets``
    * - Tap arrivals
      - within 1 ps at both corners
      - same
-   * - Worst ghost hold
-     - +1.027 ns at ``ff_n40C_1v95``
-     - same
    * - Hold cells
-     - 379 cells, 0.73% of the cell area
+     - 319 cells, 0.58% of the cell area
      - ``build/tsp/final/layout.txt``
-   * - Static drop at the partitions, top level alone
-     - 27.45 mV (1.53%) on VDD, with 110 mW assumed for each partition
-     - ``make ir-tsp``
+   * - Static drop, both levels added
+     - 1.53% on each rail, with 110 mW assumed for each partition
+     - ``make targets``
 
-The ECO stage (``flow/tsp_eco.tcl``) found nothing to repair in the last run: its extracted setup slack was +0.679 ns before and after. In the trial of run 4 it took the worst setup slack from -0.002 to +0.082 ns with no router violation.
+The ECO stage (``flow/tsp_eco.tcl``) found no setup miss to repair in the last run, and mended the slew of held nets. In the trial of run 4 it took the worst setup slack from -0.002 to +0.082 ns with no router violation.
 
 Review findings in the layout
 -----------------------------
 
-The congestion reports of runs 4 and 5 and the routed picture (``tsp_routed.png``) were read for the review's floorplan findings. The road maps' port-0 strips and channels (R6) show no overflow after repair. The column gap beside the west stack, which carries the read addresses, was the last place to overflow (run 4, 3 edges at its north mouth) and is clear with the mouth blocked. The clock lane (R7) holds the trunk on met4 and met5 and showed no marker in any run. The stub pins on the west edge (R9) gave 1 edge over in the west strip beside road map 1 in runs 4 and 5 after the first route, which the rerouting cleared. Sign-off of the routed top has not been run yet.
+The congestion reports of runs 4 and 5 and the routed picture (``tsp_routed.png``) were read for the review's floorplan findings. The road maps' port-0 strips and channels (R6) show no overflow after repair. The column gap beside the west stack, which carries the read addresses, was the last place to overflow (run 4, 3 edges at its north mouth) and is clear with the mouth blocked. The clock lane (R7) holds the trunk on met4 and met5 and showed no marker in any run. The stub pins on the west edge (R9) gave 1 edge over in the west strip beside road map 1 in runs 4 and 5 after the first route, which the rerouting cleared. 
