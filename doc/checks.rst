@@ -32,9 +32,15 @@ Continuous integration
    * - ``floorplan-tsp`` to ``gds-tsp``
      - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``, ``htree-tsp``, ``cts-tsp``, ``groute-tsp``, ``route-tsp``, ``eco-tsp``, ``final-tsp``, ``gds-tsp``
      - each stage passes: the global routes end clean, the router leaves no violation, and the routed top has no negative slack and no limit violation in either mode at either corner
-   * - ``flat-timing``, ``targets``
-     - ``make flat-timing``, ``make targets``
-     - flat timing and every target pass (below)
+   * - ``flat-timing``
+     - ``make flat-timing``
+     - flat timing passes (below)
+   * - ``quarter-ir``
+     - ``make ir-quarter``, sign-off's ``ir`` check alone on the routed partition
+     - the partition's static drop is judged, for the targets
+   * - ``targets``
+     - ``make targets`` with the report of ``quarter-ir``
+     - every target passes (below)
    * - ``quarter-equivalence``
      - ``make equiv-final-quarter``
      - the routed partition netlist is proved equal to the RTL

@@ -86,3 +86,13 @@ Each row is a run that decided something. The record named in the last column gi
      - 0
      - 451,420
      - ``tsp_routing.rst``
+   * - Sign-off of the routed top without the function group
+     - top
+     - GDS, sign-off
+     - +0.479
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 454,670
+     - ``excerpts/tsp_signoff_layout.txt``

@@ -98,7 +98,8 @@ done
 
 # Flat timing and targets across both levels
 step --pending flat_timing flat-timing make flat-timing THREADS="$threads"
-step --pending targets targets make targets THREADS="$threads"
+step quarter-ir make ir-quarter THREADS="$threads"
+step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_REPORT=build/signoff_ir_quarter/report.json
 
 # Equivalence of the last netlists
 step --pending equiv_final_quarter quarter-equivalence make equiv-final-quarter THREADS="$threads"

@@ -70,7 +70,12 @@ TOP_IR_DIR ?= $(TSP)/ir
 QUARTER_CHAINS_REPORT ?= $(QUARTER)/place/chains.txt
 TOP_CHAINS_REPORT ?= $(TSP)/place/chains.txt
 
-targets:
+# Static drop of the partition alone, as sign-off judges it
+# A whole sign-off run of the partition gives the same report, which the targets take by default.
+ir-quarter: $(QUARTER_FINAL).def
+	signoff run signoff/tsp_quarter.toml --only ir -j $(THREADS) --out $(BUILD)/signoff_ir_quarter
+
+targets: $(TSP)/ir/VDD.voltage.csv
 	$(call final_check,quarter,$(QUARTER)/scan/scan.def,$(QUARTER_FINAL).def,,$(TARGETS_DIR)/check_quarter.log)
 	$(call final_check,top,$(TSP)/floorplan/floorplan.def,$(TOP_FINAL_DEF),$(TSP_MACRO_LEFS),$(TARGETS_DIR)/check_top.log)
 	python3 scripts/targets.py --out $(TARGETS_DIR)/targets.txt \
@@ -82,4 +87,4 @@ targets:
 	    --flat-summaries $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING_DIR)/$(run).summary) \
 	    --top-ir $(TOP_IR_DIR) --quarter-signoff $(QUARTER_SIGNOFF_REPORT)
 
-.PHONY: flat-timing flat-timing-quarter targets
+.PHONY: ir-quarter flat-timing flat-timing-quarter targets
