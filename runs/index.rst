@@ -96,3 +96,13 @@ Each row is a run that decided something. The record named in the last column gi
      - 0
      - 454,670
      - ``excerpts/tsp_signoff_layout.txt``
+   * - Whole sign-off of both levels
+     - partition, top
+     - GDS, whole sign-off
+     - +0.442, +0.479
+     - 0
+     - +0.086, +0.097
+     - 0
+     - 0
+     - 212,116, 454,674
+     - ``excerpts/quarter_signoff_whole.txt``, ``excerpts/tsp_signoff_whole.txt``

@@ -1,7 +1,7 @@
 Top level: first routing
 ========================
 
-The top was taken from its placement through the H-tree, the trees of its own registers, global routing with repair, detailed routing, a timing ECO stage and the final database to GDS (``make final-tsp gds-tsp``). The whole flow takes about three minutes on 8 threads, so every change below was judged on a complete run. Figures are from the last run, on the RTL of commit ``3a9471b`` and the flow of commit ``COMMIT_PLACEHOLDER``. They rest on the SRAMs' typical-only views with 10% derates, so they are estimates.
+The top was taken from its placement through the H-tree, the trees of its own registers, global routing with repair, detailed routing, a timing ECO stage and the final database to GDS (``make final-tsp gds-tsp``). The whole flow takes about three minutes on 8 threads, so every change below was judged on a complete run. Figures are from the last run, on the RTL of commit ``3a9471b`` and the flow of commit ``1ee36b9``. They rest on the SRAMs' typical-only views with 10% derates, so they are estimates.
 
 Global route overflow
 ---------------------

@@ -1,0 +1,32 @@
+name,figure,value
+tsp,bench_event_interval,28
+tsp,bench_header_latency,20
+tsp,bench_record_latency,46
+tsp,cell_area_um2,454674
+tsp,core_area_um2,5.75726e+06
+tsp,die_area_um2,5.8564e+06
+tsp,excepted_endpoints,448
+tsp,exceptions,15
+tsp,hold_slack_ns,0.097371
+tsp,max_delays_ns,8.91
+tsp,period_ns,8.91
+tsp,power_mw,188.739
+tsp,setup_slack_ns,0.47912
+tsp,synth_cells,25971
+tsp,timed_endpoints,28622
+tsp,wire_length_um,3.75903e+06
+tsp_quarter,bench_event_interval,28
+tsp_quarter,bench_header_latency,20
+tsp_quarter,bench_record_latency,46
+tsp_quarter,cell_area_um2,212116
+tsp_quarter,core_area_um2,307506
+tsp_quarter,die_area_um2,319375
+tsp_quarter,excepted_endpoints,20
+tsp_quarter,exceptions,5
+tsp_quarter,hold_slack_ns,0.086357
+tsp_quarter,period_ns,8.91
+tsp_quarter,power_mw,9.08875
+tsp_quarter,setup_slack_ns,0.441683
+tsp_quarter,synth_cells,20865
+tsp_quarter,timed_endpoints,12728
+tsp_quarter,wire_length_um,1.1333e+06
