@@ -203,7 +203,7 @@ The floorplan check looks for cells and supply wires in the keep-out, not for si
 Results
 -------
 
-A run of ``make ci`` from a fresh clone, with no ``build`` folder and an empty ``HOME``, took 43 minutes with 4 threads, while another sign-off run shared the machine. Every step passed, and ``check-tsp`` had no rule yet.
+A run of ``make ci`` from a fresh clone of commit ``df60e38``, with no ``build`` folder and an empty ``HOME``, took 28 minutes with 4 threads, while a whole sign-off run of the top shared the machine. All 26 steps passed.
 
 .. list-table::
    :header-rows: 1
@@ -212,37 +212,46 @@ A run of ``make ci`` from a fresh clone, with no ``build`` folder and an empty `
      - Time (s)
      - Result
    * - ``quarter-function``
-     - 1089
-     - ``SIGNOFF PARTIAL``, lock, design, bench and mutants passed
+     - 398
+     - ``SIGNOFF PARTIAL``, lock, design, bench, coverage and mutants passed
    * - ``tsp-function``
-     - 1350
-     - ``SIGNOFF PARTIAL``, lock, design, bench and mutants passed
+     - 647
+     - ``SIGNOFF PARTIAL``, lock, design, bench, coverage and mutants passed
    * - ``quarter-flow``
-     - 79
-     - routed, GDS and views, check passed
+     - 110
+     - routed, GDS and views, checks passed
    * - ``quarter-early``
-     - 17
-     - ``SIGNOFF PARTIAL``
-   * - ``tsp-synthesis``, ``floorplan-tsp``, ``pdn-tsp``, ``place-tsp``
      - 19
+     - ``SIGNOFF PARTIAL``
+   * - ``tsp-synthesis`` to ``check-tsp``
+     - 39
      - passed
    * - ``early-tsp``
-     - 34
+     - 40
      - ``SIGNOFF PARTIAL``
-   * - ``quarter-equivalence``
-     - 4
-     - equivalent, 24,566 fill and tap cells dropped, 73 diodes let off
-   * - ``tsp-equivalence``
+   * - ``htree-tsp`` to ``gds-tsp``
+     - 157
+     - routed and streamed, no negative slack, limit, overflow or router violation
+   * - ``flat-timing``
+     - 22
+     - four runs passed
+   * - ``quarter-ir``
+     - 223
+     - ``SIGNOFF PARTIAL``, ir passed
+   * - ``targets``
+     - 23
+     - 32 targets passed
+   * - ``quarter-equivalence``, ``tsp-equivalence``
+     - 12
+     - equivalent
+   * - ``quarter-scan``, ``tsp-scan``
      - 5
-     - equivalent, 12 boxes compared at their pins
-   * - ``quarter-scan``
-     - 0
-     - 10 chains of 314 and 315 flops passed
+     - 10 and 56 chains passed
    * - ``reset-xcheck``
-     - 1
+     - 0
      - passed
 
-The two sign-off runs take 40 of the 43 minutes. Most of that is the build of the testbench in the bench and mutants checks, where the C++ compiler spends about 15 minutes on the one 13 MB file that the testbench module becomes. CI therefore misses its aim of 30 minutes until that build is shorter.
+The two function runs take 17 of the 28 minutes, most of it in the mutants. The testbench now builds in about 100 s, where one coroutine of 624,000 lines had kept the C++ compiler busy for over two hours, so the sign-off command's patience no longer ran out on coverage.
 
 Not checked yet
 ---------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. The record named in the last column gives the failing paths or report lines, the cause and the fix. Slacks are in ns at ``ss_100C_1v60`` for setup and ``ff_n40C_1v95`` for hold, overflow is in global-route edges or tracks as the record says, and area is the standard-cell area in um2.
+Each row is a run that decided something. ``signoff.csv`` holds the main figures of the last whole sign-off runs, as ``signoff run --record`` wrote them. The record named in the last column gives the failing paths or report lines, the cause and the fix. Slacks are in ns at ``ss_100C_1v60`` for setup and ``ff_n40C_1v95`` for hold, overflow is in global-route edges or tracks as the record says, and area is the standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
