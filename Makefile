@@ -145,7 +145,7 @@ $(eval $(call layout_stage,quarter,route,$(QUARTER)/cts/cts.odb,flow/quarter_rou
 # Final database of the partition, with fillers, as sign-off reads it
 QUARTER_FINAL = $(QUARTER)/final/tsp_quarter
 
-$(QUARTER)/final/inputs.sha: $(QUARTER)/route/route.odb flow/quarter_final.tcl flow/settings.tcl $(LAYOUT_HOOKS) FORCE
+$(QUARTER)/final/inputs.sha: $(QUARTER)/route/route.odb flow/quarter_final.tcl flow/final_checks.tcl flow/settings.tcl $(LAYOUT_HOOKS) FORCE
 	$(call stamp,TECH_LEF SC_LEF SLOW_LIB)
 
 $(QUARTER_FINAL).odb: $(QUARTER)/final/inputs.sha

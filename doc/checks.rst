@@ -58,6 +58,8 @@ The sign-off command reads ``signoff/pending`` itself and reports ``SIGNOFF OPEN
 
 Every step runs with 4 threads (``CI_THREADS``) and is stopped after 3600 s (``CI_STEP_TIMEOUT``), which counts as a failure. CI must stay well under 180 minutes and aims at 30. The time of a run from a fresh clone is given under Results.
 
+The final stage of each level (``flow/final_checks.tcl``) stops on a macro that is not fixed, leaves the core or overlaps another, and, after the supplies are joined, on a supply pin that no net reaches. To see them fail, a copy of the routed top's database with ``u_quarter1`` moved onto ``u_quarter0`` stopped the final stage with ``1 macro faults, first u_quarter1 overlaps u_quarter0``, and a copy with the ``VPB`` pin of one port buffer cut failed the supply check with ``1 supply pins are not connected, first input75193/VPB`` (``build/checks/final_bad``). The supply check was run alone there, because the final stage joins every pin that its connection rules name before it checks.
+
 The flow's own final targets (``final-quarter``, ``final-tsp``) also fail when a routed timing run warns that a constraint matches nothing (a port, pin or clock not found, or an exception whose list is empty). To see that fail, a copy of the partition's ``func`` constraints with ``set_false_path -from [get_pins nothing/X]`` added was timed on the routed partition (``build/checks/sdc_bad``), and its log gave ``pin 'nothing/X' not found`` and ``set_false_path does nothing``, which the check's pattern matched.
 
 Equivalence of the routed partition

@@ -12,6 +12,10 @@ read_lef $env(SC_LEF)
 read_liberty $env(SLOW_LIB)
 read_db $env(STAGE_INPUT)
 
+# Check the macros
+source [file join [file dirname [file normalize [info script]]] final_checks.tcl]
+check_macros [ord::get_db_block]
+
 # Fill the rows
 filler_placement $fill_cells
 check_placement -verbose
@@ -22,6 +26,9 @@ add_global_connection -net VPWR -pin_pattern {^VPB$}
 add_global_connection -net VGND -pin_pattern {^VGND$} -ground
 add_global_connection -net VGND -pin_pattern {^VNB$}
 global_connect
+
+# Check the supplies
+check_supply_pins [ord::get_db_block]
 
 # Check the wires and antennas once more
 check_routed_wiring

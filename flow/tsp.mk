@@ -81,7 +81,7 @@ $(eval $(call layout_stage,tsp,eco,$(TSP)/route/route.odb,flow/tsp_eco.tcl,$(TSP
 
 # Final database of the top, with fillers, as sign-off reads it
 
-$(TSP)/final/inputs.sha: $(TSP)/eco/eco.odb flow/tsp_final.tcl flow/settings.tcl $(TSP_LOAD) FORCE
+$(TSP)/final/inputs.sha: $(TSP)/eco/eco.odb flow/tsp_final.tcl flow/final_checks.tcl flow/settings.tcl $(TSP_LOAD) FORCE
 	$(call stamp,TECH_LEF SC_LEF SLOW_LIB)
 
 $(TSP_FINAL).odb: $(TSP)/final/inputs.sha

@@ -8,6 +8,10 @@ file mkdir $results_dir
 read_stage eco
 set block [ord::get_db_block]
 
+# Check the macros
+source [file join [file dirname [file normalize [info script]]] final_checks.tcl]
+check_macros [ord::get_db_block]
+
 # Fill the rows
 filler_placement $fill_cells
 check_placement -verbose
@@ -20,6 +24,9 @@ add_global_connection -net VSS -pin_pattern {^VNB$}
 add_global_connection -net VDD -pin_pattern {^(vccd1|VPWR)$}
 add_global_connection -net VSS -pin_pattern {^(vssd1|VGND)$}
 global_connect
+
+# Check the supplies
+check_supply_pins [ord::get_db_block]
 
 # Check the wires and antennas once more
 check_routed_wiring
