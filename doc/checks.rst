@@ -205,7 +205,7 @@ The floorplan check looks for cells and supply wires in the keep-out, not for si
 Results
 -------
 
-A run of ``make ci`` from a fresh clone of commit ``df60e38``, with no ``build`` folder and an empty ``HOME``, took 28 minutes with 4 threads, while a whole sign-off run of the top shared the machine. All 26 steps passed.
+A run of ``make ci`` from a fresh clone of commit ``b608842``, with no ``build`` folder and an empty ``HOME``, took 27 minutes with 4 threads. All 26 steps passed. An earlier run at ``df60e38``, beside a whole sign-off run of the top, took 28 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -214,46 +214,46 @@ A run of ``make ci`` from a fresh clone of commit ``df60e38``, with no ``build``
      - Time (s)
      - Result
    * - ``quarter-function``
-     - 398
+     - 435
      - ``SIGNOFF PARTIAL``, lock, design, bench, coverage and mutants passed
    * - ``tsp-function``
-     - 647
+     - 605
      - ``SIGNOFF PARTIAL``, lock, design, bench, coverage and mutants passed
    * - ``quarter-flow``
-     - 110
+     - 77
      - routed, GDS and views, checks passed
    * - ``quarter-early``
-     - 19
+     - 14
      - ``SIGNOFF PARTIAL``
    * - ``tsp-synthesis`` to ``check-tsp``
-     - 39
+     - 38
      - passed
    * - ``early-tsp``
-     - 40
+     - 38
      - ``SIGNOFF PARTIAL``
    * - ``htree-tsp`` to ``gds-tsp``
-     - 157
-     - routed and streamed, no negative slack, limit, overflow or router violation
+     - 162
+     - routed and streamed, no negative slack, limit, overflow, router violation, misplaced macro or open supply pin
    * - ``flat-timing``
      - 22
      - four runs passed
    * - ``quarter-ir``
-     - 223
+     - 214
      - ``SIGNOFF PARTIAL``, ir passed
    * - ``targets``
-     - 23
+     - 20
      - 32 targets passed
    * - ``quarter-equivalence``, ``tsp-equivalence``
-     - 12
+     - 14
      - equivalent
    * - ``quarter-scan``, ``tsp-scan``
-     - 5
+     - 4
      - 10 and 56 chains passed
    * - ``reset-xcheck``
      - 0
      - passed
 
-The two function runs take 17 of the 28 minutes, most of it in the mutants. The testbench now builds in about 100 s, where one coroutine of 624,000 lines had kept the C++ compiler busy for over two hours, so the sign-off command's patience no longer ran out on coverage.
+The two function runs take 17 of the 27 minutes, most of it in the mutants. The testbench now builds in about 100 s, where one coroutine of 624,000 lines had kept the C++ compiler busy for over two hours, so the sign-off command's patience no longer ran out on coverage.
 
 Not checked yet
 ---------------

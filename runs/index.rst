@@ -86,6 +86,26 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 451,420
      - ``tsp_routing.rst``
+   * - Partition sign-off without the function group, after the first top routing
+     - partition
+     - GDS, sign-off
+     - +0.421
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 213,600
+     - ``tsp_routing.rst`` (electrical failed at ``cand_data[4]``, 0.89 ns)
+   * - First sign-off of the routed top without the function group
+     - top
+     - GDS, sign-off
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``tsp_routing.rst``, Sign-off findings (failed: port buffers, constant-net slew, antennas, unconstrained endpoints, unlisted crossings)
    * - Sign-off of the routed top without the function group
      - top
      - GDS, sign-off
