@@ -9,7 +9,9 @@ read_def $def_file
 # Load the router's congestion report as markers, when one is given
 set marker_file [setting PICTURE_MARKERS ""]
 set markers NULL
-if {$marker_file ne ""} {
+if {$marker_file ne "" && [file size $marker_file] == 0} {
+    puts "Picture: no congestion markers in $marker_file"
+} elseif {$marker_file ne ""} {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $marker_file]
     puts "Picture: [$markers getMarkerCount] congestion markers"
 }
