@@ -341,6 +341,87 @@ if {[llength $partitions] > 0} {
     dict set figures ghost_hold_wns [format %.3f $ghost_hold]
 }
 
+# Take the worst path of each class
+# A class that no path reaches names a wrong pattern, so it fails the run. The
+# classes that start or end at an SRAM rest on its typical view alone.
+# Each path group gives its own worst path, so the least slack among them is kept.
+proc class_path {kind options} {
+    set worst ""
+    foreach path [find_timing_paths {*}$options -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+set classes {}
+if {$hierarchy && $mode eq "func"} {
+    set classes [list \
+        all {} \
+        ghost {-through {[get_pins u_quarter*/ghost_*_in*]}} \
+        vote_broadcast {-through {[get_pins u_quarter*/vote_*]}} \
+        config_bus {-through {[get_pins u_quarter*/cfg_*]}} \
+        candidates {-through {[get_pins u_quarter*/cand_*]}} \
+        road_map_reads {-from {[get_cells u_road_map*.u_macro]}} \
+        hit_buffer_reads {-from {[get_cells u_hit_buffer*.u_macro]}} \
+        sram_writes {-to {[get_cells {u_road_map*.u_macro u_hit_buffer*.u_macro}]}} \
+        reg_clk_to_clk {-from {[get_clocks reg_clk]} -to {[get_clocks clk]}} \
+        clk_to_reg_clk {-from {[get_clocks clk]} -to {[get_clocks reg_clk]}} \
+        stub_inputs {-from {[get_ports {stub_data[*] stub_valid[*] stub_strobe}]}} \
+        track_outputs {-to {[get_ports {trk_data[*] trk_valid}]}} \
+        register_port_inputs {-from {[get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]}} \
+        register_port_outputs {-to {[get_ports {reg_ack reg_rdata[*] reg_error}]}} \
+        resets {-from {[get_ports {rst_n reg_rst_n}]}} \
+        readout {-from {[get_cells u_readout.*]} -to {[get_cells u_readout.*]}} \
+        partition_inside {-from {[get_cells u_quarter*/*]} -to {[get_cells u_quarter*/*]}}]
+} elseif {$hierarchy} {
+    set classes [list \
+        all {} \
+        scan_inputs {-from {[get_ports scan_in*]}} \
+        scan_outputs {-to {[get_ports scan_out*]}} \
+        ghost {-through {[get_pins u_quarter*/ghost_*_in*]}}]
+} elseif {$mode eq "func"} {
+    set classes [list \
+        all {} \
+        ghost_inputs {-from {[get_ports ghost_*_in*]}} \
+        ghost_outputs {-to {[get_ports ghost_*_out*]}} \
+        vote_inputs {-from {[get_ports vote_*]}} \
+        config_bus {-from {[get_ports cfg_*]}} \
+        config_outputs {-to {[get_ports cfg_*]}} \
+        candidates {-to {[get_ports cand_*]}} \
+        quarter_id {-from {[get_ports quarter_id*]}} \
+        registers {-from {[all_registers -clock_pins]} -to {[all_registers -data_pins]}}]
+} else {
+    set classes [list \
+        all {} \
+        scan_inputs {-from {[get_ports scan_in*]}} \
+        scan_outputs {-to {[get_ports scan_out*]}} \
+        registers {-from {[all_registers -clock_pins]} -to {[all_registers -data_pins]}}]
+}
+set class_file [open $out/$label.classes w]
+puts $class_file [format "%-22s %8s %8s  %-50s %s" class setup hold "worst setup path" "worst hold path"]
+foreach {name pattern} $classes {
+    set options [subst $pattern]
+    set row {}
+    foreach kind {max min} {
+        set path [class_path $kind $options]
+        if {$path eq ""} {
+            lappend row none ""
+        } else {
+            lappend row [format %.3f [get_property $path slack]] \
+                "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        }
+    }
+    lassign $row setup setup_path hold hold_path
+    if {$setup eq "none" && $hold eq "none"} {
+        error "flat timing: no path in class $name"
+    }
+    puts $class_file [format "%-22s %8s %8s  %-50s %s" $name $setup $hold $setup_path $hold_path]
+    dict set figures "class_$name" "$setup $hold"
+    puts "flat timing: $label class $name setup $setup hold $hold"
+}
+close $class_file
+
 # Write the summary
 set summary [open $out/$label.summary.new w]
 puts $summary "mode $mode"
