@@ -422,6 +422,99 @@ foreach {name pattern} $classes {
 }
 close $class_file
 
+# Compare each partition's port budgets with what the top gives its ports
+# This is a report and fails nothing, because the top's timing already takes
+# each partition's own timing view, and the slack above judges the whole path.
+# A budget counts from the mean of the early and late clock arrival at the
+# partition's registers, as the partition's constraints take it. An input's
+# figure is its arrival there; an output's is the time that the top's path
+# from the port needs, found from the required time at the port.
+proc timed {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+set over_budget {}
+if {$hierarchy && $mode eq "func"} {
+    set quarter_sdc [required FLAT_QUARTER_SDC]
+    set stream [open $quarter_sdc]
+    set budgets {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) (\S+) \[get_ports (\{[^\}]*\}|\S+)\]\s*$} $line -> direction kind value ports]} {
+            set ports [string trim $ports "{}"]
+            dict set budgets $ports direction $direction
+            dict set budgets $ports $kind $value
+        }
+    }
+    close $stream
+    if {[dict size $budgets] == 0} {
+        error "flat timing: no port budget found in $quarter_sdc"
+    }
+    set stream [open $sdc_file]
+    set text [read $stream]
+    close $stream
+    foreach kind {setup hold} {
+        if {![regexp "set_clock_uncertainty -$kind (\\S+) \\\[get_clocks $main_clock\\\]" $text -> uncertainty($kind)]} {
+            error "flat timing: no $kind uncertainty of $main_clock in $sdc_file"
+        }
+    }
+    set period [get_property [get_clocks $main_clock] period]
+    set budget_file [open $out/$label.budgets w]
+    puts $budget_file [format "%-12s %-40s %-6s %8s %8s %8s %8s  %s" partition ports way max_budget max_used min_budget min_used verdict]
+    foreach partition $partitions {
+        set clock_pins {}
+        foreach pin $flops {
+            if {[string match $partition/* [get_full_name $pin]]} {
+                lappend clock_pins $pin
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}}]] / [llength $clock_pins]}]
+        dict for {ports budget} $budgets {
+            set pins [get_pins [lmap port $ports {string cat $partition / $port}]]
+            set late {}
+            set early {}
+            foreach pin $pins {
+                foreach edge {rise fall} {
+                    set arrival_max [get_property $pin arrival_max_$edge]
+                    set arrival_min [get_property $pin arrival_min_$edge]
+                    if {[dict get $budget direction] eq "input"} {
+                        if {[timed $arrival_max]} {
+                            lappend late [expr {$arrival_max - $mean}]
+                        }
+                        if {[timed $arrival_min]} {
+                            lappend early [expr {$arrival_min - $mean}]
+                        }
+                    } else {
+                        set slack_max [get_property $pin slack_max_$edge]
+                        set slack_min [get_property $pin slack_min_$edge]
+                        if {[timed $arrival_max] && [timed $slack_max]} {
+                            lappend late [expr {$period + $mean - $uncertainty(setup) - ($arrival_max + $slack_max)}]
+                        }
+                        if {[timed $arrival_min] && [timed $slack_min]} {
+                            lappend early [expr {$mean + $uncertainty(hold) - ($arrival_min - $slack_min)}]
+                        }
+                    }
+                }
+            }
+            if {[llength $late] == 0 && [llength $early] == 0} {
+                puts $budget_file [format "%-12s %-40s %-6s %8s %8s %8s %8s  %s" $partition $ports [dict get $budget direction] \
+                    [dict get $budget max] - [dict get $budget min] - "not timed in this mode"]
+                continue
+            }
+            set used_max [tcl::mathfunc::max {*}$late]
+            set used_min [tcl::mathfunc::min {*}$early]
+            set verdict within
+            if {$used_max > [dict get $budget max] || $used_min < [dict get $budget min]} {
+                set verdict over
+                lappend over_budget "$partition $ports"
+            }
+            puts $budget_file [format "%-12s %-40s %-6s %8.3f %8.3f %8.3f %8.3f  %s" $partition $ports [dict get $budget direction] \
+                [dict get $budget max] $used_max [dict get $budget min] $used_min $verdict]
+        }
+    }
+    close $budget_file
+    dict set figures ports_over_budget [llength $over_budget]
+    puts "flat timing: $label [llength $over_budget] partition port groups over budget"
+}
+
 # Write the summary
 set summary [open $out/$label.summary.new w]
 puts $summary "mode $mode"

@@ -23,7 +23,7 @@ echo "flat-timing: $1 started, log in $2/$1.log"; \
 if env FLAT_MODE=$(call flat_mode,$1) FLAT_CORNER=$(call flat_corner,$1) FLAT_OUT=$2 FLAT_HIERARCHY=$3 \
     FLAT_SDC=$4 FLAT_CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call flat_corner,$1).lib FLAT_SRAM_LIBS="$(SRAM_LIBS)" \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_PREFIX)$(call flat_corner,$1).spef \
-    FLAT_QUARTER_NETLIST=$(FLAT_QUARTER_NETLIST) FLAT_QUARTER_SPEF=$(FLAT_QUARTER_SPEF_PREFIX)$(call flat_corner,$1).spef \
+    FLAT_QUARTER_NETLIST=$(FLAT_QUARTER_NETLIST) FLAT_QUARTER_SDC=$(QUARTER_FUNC_SDC) FLAT_QUARTER_SPEF=$(FLAT_QUARTER_SPEF_PREFIX)$(call flat_corner,$1).spef \
     FLAT_TEST_RUN=0 THREADS=$(THREADS) $(LAYOUT) scripts/flat_timing.tcl > $2/$1.log 2>&1; then \
     grep "^flat timing: $1 passed" $2/$1.log; \
 else \
