@@ -15,12 +15,15 @@ sdc = ["constraints/tsp_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsp_shift.sdc"]
 
+# The layout flow's copies of the SRAM abstracts give each input a gate area, so the antenna check sees those gates
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tsp/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/tsp/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
