@@ -262,18 +262,30 @@ clean-synth:
 include flow/tsp.mk
 
 # Whole sign-off of both levels from the sources, with the project's own checks
-# Every step runs, and the target fails at the end if any of them failed.
+# Every step runs, and the target fails at the end if any of them failed. The
+# sign-off command empties its output folder, so its log is kept beside it.
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_CHECKS = flat-timing targets equiv-final-quarter equiv-final-top scan-quarter-sim scan-top-sim xcheck
+SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets equiv-final-quarter equiv-final-top \
+                 scan-quarter-sim scan-top-sim xcheck
 
 signoff:
-	@status=0; \
+	@status=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/checks.txt; \
 	$(MAKE) flow-quarter views-quarter flow-tsp views-tsp THREADS=$(THREADS) || status=1; \
-	signoff run signoff/tsp_quarter.toml -j $(THREADS) --out $(SIGNOFF_DIR)/tsp_quarter || status=1; \
-	signoff run signoff/tsp.toml -j $(THREADS) --out $(SIGNOFF_DIR)/tsp || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) $$check THREADS=$(THREADS) || { status=1; echo "signoff: $$check failed"; }; \
+	for level in tsp_quarter tsp; do \
+	    { signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level 2>&1; echo "exit $$?"; } \
+	        | tee $(SIGNOFF_DIR)/$$level.log; \
+	    grep -qx "exit 0" $(SIGNOFF_DIR)/$$level.log || status=1; \
 	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) $$check THREADS=$(THREADS); then \
+	        echo "signoff: $$check passed" >> $(SIGNOFF_DIR)/checks.txt; \
+	    else \
+	        status=1; echo "signoff: $$check failed" >> $(SIGNOFF_DIR)/checks.txt; \
+	    fi; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_DIR)/tsp_quarter.log $(SIGNOFF_DIR)/tsp.log; \
+	cat $(SIGNOFF_DIR)/checks.txt; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
 	exit $$status
 
 .PHONY: signoff
