@@ -70,10 +70,11 @@ TOP_IR_DIR ?= $(TSP)/ir
 QUARTER_CHAINS_REPORT ?= $(QUARTER)/place/chains.txt
 TOP_CHAINS_REPORT ?= $(TSP)/place/chains.txt
 
-# Static drop of the partition alone, as sign-off judges it
+# Power and static drop of the partition alone, as sign-off judges them
 # A whole sign-off run of the partition gives the same report, which the targets take by default.
+# The targets also compare the partition power that the top's drop analysis assumed with it.
 ir-quarter: $(QUARTER_FINAL).def
-	signoff run signoff/tsp_quarter.toml --only ir -j $(THREADS) --out $(BUILD)/signoff_ir_quarter
+	signoff run signoff/tsp_quarter.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff_ir_quarter
 
 targets: $(TSP)/ir/VDD.voltage.csv
 	$(call final_check,quarter,$(QUARTER)/scan/scan.def,$(QUARTER_FINAL).def,,$(TARGETS_DIR)/check_quarter.log)
