@@ -399,6 +399,7 @@ if {$hierarchy && $mode eq "func"} {
         registers {-from {[all_registers -clock_pins]} -to {[all_registers -data_pins]}}]
 }
 set class_file [open $out/$label.classes w]
+file delete $out/$label.class_paths.rpt
 puts $class_file [format "%-22s %8s %8s  %-50s %s" class setup hold "worst setup path" "worst hold path"]
 foreach {name pattern} $classes {
     set options [subst $pattern]
@@ -408,6 +409,7 @@ foreach {name pattern} $classes {
         if {$path eq ""} {
             lappend row none ""
         } else {
+            report_checks {*}$options -path_delay $kind -digits 3 -fields {fanout} >> $out/$label.class_paths.rpt
             lappend row [format %.3f [get_property $path slack]] \
                 "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
         }
