@@ -32,12 +32,17 @@ clock-tsp: $(TSP)/htree/htree.odb $(TSP)/htree/clock_$(FAST_CORNER).txt
 	@grep -h "^Clock report" $(TSP)/htree/htree.log $(TSP)/htree/clock_$(FAST_CORNER).log
 
 # Static drop at the typical corner
-# The partition has no power view yet, so its power is an estimate scaled from the top's power per cell.
-QUARTER_POWER_MW ?= 110
+# Each partition copy counts the busiest copy's power on the sustained workload, 11.277 mW
+# from the partition's sign-off power check (runs/power.rst), rounded up. The targets fail
+# when the partition's sign-off report gives more, or more than 2% less.
+QUARTER_POWER_MW ?= 11.3
 
-$(TSP)/ir/VDD.voltage.csv: $(TSP_FINAL).odb flow/tsp_ir.tcl $(TSP_LOAD)
-	$(call logged,$(@D)/ir.log,ir-tsp,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$< FUNC_SDC=$(TOP_FUNC_SDC) \
-	    CORNER=$(TYPICAL_CORNER) CORNER_LIB=$(TYPICAL_LIB) QUARTER_POWER_MW=$(QUARTER_POWER_MW) \
+$(TSP)/ir/inputs.sha: $(TSP_FINAL).odb flow/tsp_ir.tcl $(TSP_LOAD) FORCE
+	$(call stamp,QUARTER_POWER_MW)
+
+$(TSP)/ir/VDD.voltage.csv: $(TSP)/ir/inputs.sha
+	$(call logged,$(@D)/ir.log,ir-tsp,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
+	    FUNC_SDC=$(TOP_FUNC_SDC) CORNER=$(TYPICAL_CORNER) CORNER_LIB=$(TYPICAL_LIB) QUARTER_POWER_MW=$(QUARTER_POWER_MW) \
 	    $(LAYOUT) flow/tsp_ir.tcl)
 	@grep "^IR drop" $(@D)/ir.log
 

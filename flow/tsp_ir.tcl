@@ -17,12 +17,12 @@ set supply 1.8
 set budget_pct 2.0
 
 # Load the macros
-# The SRAMs carry no characterized power and count 6 mW each. A partition counts the power
-# given in QUARTER_POWER_MW, since its timing view has none.
+# The SRAMs carry no characterized power and count 6 mW each. Each partition copy counts
+# QUARTER_POWER_MW, the measured power of the busiest copy, since its timing view has none.
 set sram_watts 0.006
 set quarter_power [setting QUARTER_POWER_MW ""]
-if {$quarter_power eq ""} {
-    error "QUARTER_POWER_MW gives no partition power"
+if {![string is double -strict $quarter_power] || $quarter_power <= 0} {
+    error "QUARTER_POWER_MW gives no partition power: '$quarter_power'"
 }
 set quarter_watts [expr {$quarter_power / 1000.0}]
 foreach inst [$block getInsts] {
@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
         $quarter_cell { set_pdnsim_inst_power -inst [$inst getName] -power $quarter_watts }
 }
 report_power > $results_dir/power.rpt
+
+# Record the partition power for the summed drop
+set power_file [open $results_dir/quarter_power.txt w]
+puts $power_file $quarter_power
+close $power_file
+puts [format "IR drop: each partition at %.3f mW" $quarter_power]
 
 # Feed each supply at its pins on the die edge
 set over {}

@@ -19,6 +19,9 @@ INSERTION_LIMIT_NS = 7.0
 SKEW_LIMIT_NS = 0.8
 TAP_SPREAD_NS = 0.150
 IR_LIMIT_PCT = 3.0
+# The top's solve loads each partition copy with at least the partition's measured power,
+# rounded up by no more than this share
+PARTITION_POWER_ROUNDING_PCT = 2.0
 # Each partition sends 16 ghost bits to each neighbour. Quarters 0 and 3 face
 # the sector's edges on group B, so four quarters give six directions.
 GHOST_BITS = 16
@@ -310,7 +313,25 @@ def partition_drop(report, final_def):
             drops[match[1]] = float(value[1])
     if not drops:
         raise Unreadable(f"{report} has no drop per rail in its ir check")
-    return drops
+    power = data.get("figures", {}).get("power_mw")
+    if not isinstance(power, (int, float)) or power <= 0:
+        raise Unreadable(f"{report} has no power_mw figure")
+    power_check = data.get("checks", {}).get("power")
+    if power_check is not None and power_check.get("status") != "pass":
+        raise Unreadable(f"{report} gives power_mw from a power check that did not pass")
+    return drops, float(power)
+
+
+def partition_power(ir_dir, report, measured):
+    text = read(Path(ir_dir) / "quarter_power.txt").strip()
+    try:
+        used = float(text)
+    except ValueError:
+        raise Unreadable(f"{ir_dir}/quarter_power.txt holds no power: {text!r}")
+    high = measured * (1 + PARTITION_POWER_ROUNDING_PCT / 100)
+    judge("ir_partition_power", measured <= used <= high,
+          f"the top's solve loads each partition with {used:.3f} mW, and {report} measured {measured:.3f} mW "
+          f"(from {measured:.3f} to {high:.3f} mW allowed)")
 
 
 def top_drop(ir_dir, net, instances):
@@ -343,7 +364,8 @@ def ir_drop(ir_dir, top_nets, report, final_def, partition_lef, partition_cell, 
         raise Unreadable(f"the top's nets {top_nets} give no single supply voltage")
     voltage = rails[0]
     pins = lef_macros([partition_lef])[partition_cell]["pins"]
-    inner = partition_drop(report, final_def)
+    inner, measured = partition_drop(report, final_def)
+    partition_power(ir_dir, report, measured)
     for net in top_nets:
         nominal, drops = supply[net]
         use = "POWER" if nominal > 0 else "GROUND"

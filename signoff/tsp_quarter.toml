@@ -96,3 +96,11 @@ reason = "a shift-table write ignores the bits outside the three 3-bit fields (d
 what = "constant_output"
 names = ["cand_data[4]"]
 reason = "the column field has 5 bits for PHI0_BINS up to 20, and at PHI0_BINS = 16 a column is below 16"
+
+# Power of the busiest copy, u_quarter2, on the sustained traffic alone
+# The workload first loads the tables through the register port, which sends no hit to the
+# partitions, so only its 400 events are counted. The window opens at the run's "tables loaded"
+# line (63814.6 ns) and closes 400 events of 28 cycles later. Move it if the loading changes.
+[power]
+from_ns = 63815
+to_ns = 163600
