@@ -107,3 +107,6 @@ tools-present:
 	@echo "tools-present: all four found"
 
 .PHONY: tools-present
+
+# Warnings of the layout tool's timer that the read-back of the hand-off views allows
+VIEWS_TIMER_WARNINGS = tools/timer_warnings.txt
