@@ -298,5 +298,6 @@ ci:
 
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/views.mk
 
 all: $(FLOW_TARGETS)

@@ -135,21 +135,71 @@ $(TSP_FINAL).gds: $(TSP_FINAL).def flow/gds_merge.py $(QUARTER_FINAL).gds
 
 gds-tsp: $(TSP_FINAL).gds
 
-# Hand-off views of the top: GDS, LEF, Liberty at each corner, netlist, SPEF and constraints
-TSP_VIEWS = $(TSP)/views/tsp.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TSP)/views/tsp_$(corner).lib)
+# Hand-off views of the top: GDS, LEF, Liberty, netlists and SPEF of both levels at each corner, constraints
+TSP_VIEWS_DIR = $(TSP)/views
+VIEW_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+VIEWS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+TSP_VIEWS = $(addprefix $(TSP_VIEWS_DIR)/,tsp.gds tsp.lef tsp.v tsp_quarter.v tsp_func.sdc tsp_shift.sdc README.txt \
+                $(foreach corner,$(VIEW_CORNERS),tsp_$(corner).lib tsp_$(corner).spef tsp_quarter_$(corner).spef))
 
-$(TSP)/views/tsp.lef: $(TSP_FINAL).odb flow/tsp_abstract.tcl
+$(TSP_VIEWS_DIR):
+	mkdir -p $@
+
+$(TSP_VIEWS_DIR)/tsp.lef: $(TSP_FINAL).odb $(TSP_FINAL).gds flow/tsp_abstract.tcl flow/abstract_met5.py
 	$(call logged,$(@D)/abstract.log,abstract-tsp,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
 	    $(LAYOUT) flow/tsp_abstract.tcl)
+	$(VIEWS_PYTHON) flow/abstract_met5.py $@ $(TSP_FINAL).gds
 
-$(TSP)/views/tsp_%.lib: $(TSP_FINAL).odb flow/tsp_timing_model.tcl $(TOP_FUNC_SDC)
+# Timing model and parasitics of one corner, from one session
+$(TSP_VIEWS_DIR)/tsp_%.lib $(TSP_VIEWS_DIR)/tsp_%.spef: $(TSP_FINAL).odb flow/tsp_timing_model.tcl $(TOP_FUNC_SDC)
 	$(call logged,$(@D)/model_$*.log,model-tsp-$*,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
 	    CORNER=$* CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib RC_RULES_DIR=$(RC_RULES_DIR) \
 	    $(LAYOUT) flow/tsp_timing_model.tcl)
 
-views-tsp: $(TSP_VIEWS) $(TSP_FINAL).gds final-tsp
-	cp $(TSP_FINAL).gds $(TSP_FINAL).v $(TSP)/final/tsp_$(SLOW_CORNER).spef $(TSP)/final/tsp_$(FAST_CORNER).spef \
-	    $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TSP)/views/
-	@ls $(TSP)/views
+# Parasitics of the partition at one corner
+$(TSP_VIEWS_DIR)/tsp_quarter_%.spef: $(QUARTER_FINAL).odb flow/tsp_views_spef.tcl flow/settings.tcl
+	$(call logged,$(@D)/spef_quarter_$*.log,spef-quarter-$*,env STAGE_INPUT=$(QUARTER_FINAL).odb CORNER=$* \
+	    SPEF_FILE=$@ RC_RULES_DIR=$(RC_RULES_DIR) $(LAYOUT) flow/tsp_views_spef.tcl)
+
+# Constraints of one mode with the port budgets resolved, checked for plain commands
+$(TSP_VIEWS_DIR)/tsp_%.sdc: $(TSP_FINAL).odb flow/tsp_views_sdc.tcl constraints/tsp_%.sdc scripts/views_check.py \
+                            $(TSP_LOAD) $(foreach corner,$(VIEW_CORNERS),$(TSP_VIEWS_DIR)/tsp_$(corner).spef)
+	$(call logged,$(@D)/sdc_$*.log,sdc-tsp-$*,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
+	    MODE=$* MODE_SDC=constraints/tsp_$*.sdc CORNER=$(SLOW_CORNER) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    $(LAYOUT) flow/tsp_views_sdc.tcl)
+	@grep "^Constraints: $* reference" $(@D)/sdc_$*.log
+	$(VIEWS_PYTHON) scripts/views_check.py sdc-plain $@
+
+$(TSP_VIEWS_DIR)/tsp.gds: $(TSP_FINAL).gds | $(TSP_VIEWS_DIR)
+	cp $< $@
+
+$(TSP_VIEWS_DIR)/tsp.v: $(TSP_FINAL).odb | $(TSP_VIEWS_DIR)
+	cp $(TSP_FINAL).v $@
+
+$(TSP_VIEWS_DIR)/tsp_quarter.v: $(QUARTER_FINAL).odb | $(TSP_VIEWS_DIR)
+	cp $(QUARTER_FINAL).v $@
+
+define TSP_VIEWS_README
+Hand-off views of tsp, written by make views-tsp
+
+tsp.gds                     layout, with the SRAMs' and the partitions' layouts merged in
+tsp.lef                     abstract, open on nwell, pwell and li1 to met4 over the keep-out, and on met5 wherever the block has no met5 shape
+tsp_<corner>.lib            timing model, one per corner, each written with only that corner loaded
+tsp.v                       top netlist, with the four partitions (u_quarter0 to u_quarter3) as instances of tsp_quarter
+tsp_quarter.v               partition netlist
+tsp_<corner>.spef           top parasitics
+tsp_quarter_<corner>.spef   partition parasitics, to be read with -path under each partition instance
+tsp_func.sdc, tsp_shift.sdc constraints of each mode, plain commands with the port budgets resolved
+
+Corners: $(VIEW_CORNERS).
+The netlist is not flattened: link tsp.v with tsp_quarter.v and the SRAMs' views of sky130_sram_macros.
+endef
+
+$(TSP_VIEWS_DIR)/README.txt: flow/tsp.mk | $(TSP_VIEWS_DIR)
+	$(file >$@,$(TSP_VIEWS_README))
+	@echo "views-tsp: wrote $@"
+
+views-tsp: $(TSP_VIEWS) final-tsp
+	@ls $(TSP_VIEWS_DIR)
 
 .PHONY: final-tsp gds-tsp views-tsp

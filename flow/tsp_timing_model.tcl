@@ -10,10 +10,10 @@ read_db [setting STAGE_INPUT [stage_dir final]/tsp.odb]
 source $platform_dir/setRC.tcl
 
 # Extract the wires with this corner's rules
+# They are kept as the corner's hand-off SPEF.
 extract_parasitics -ext_model_file $env(RC_RULES_DIR)/rules.openrcx.sky130A.[dict get $rc_rules $corner].calibre
-write_spef $results_dir/tsp_model_$corner.spef
-read_spef $results_dir/tsp_model_$corner.spef
-file delete $results_dir/tsp_model_$corner.spef
+write_spef $results_dir/tsp_$corner.spef
+read_spef $results_dir/tsp_$corner.spef
 
 # Drop driving cells, derates, uncertainty and the mode's exceptions from the constraints
 # The driver of the clock port would otherwise count in every arc of the model.
@@ -27,6 +27,7 @@ close $file
 set ::clock_tree_built 1
 read_sdc $results_dir/tsp_model_$corner.sdc
 set_propagated_clock [all_clocks]
+file delete $results_dir/tsp_model_$corner.sdc
 
 # Write the model with the trees' delays and the extracted wires
 write_timing_model -library_name tsp_$corner -cell_name tsp $results_dir/tsp_$corner.lib
