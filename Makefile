@@ -265,8 +265,8 @@ include flow/tsp.mk
 # Every step runs, and the target fails at the end if any of them failed. The
 # sign-off command empties its output folder, so its log is kept beside it.
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets equiv-final-quarter equiv-final-top \
-                 scan-quarter-sim scan-top-sim xcheck
+SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets views-check views-check-bad \
+                 equiv-final-quarter equiv-final-top scan-quarter-sim scan-top-sim xcheck
 
 signoff:
 	@status=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/checks.txt; \

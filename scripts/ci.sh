@@ -105,6 +105,9 @@ step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_R
 step --pending equiv_final_quarter quarter-equivalence make equiv-final-quarter THREADS="$threads"
 step --pending equiv_final_top tsp-equivalence make equiv-final-top THREADS="$threads"
 
+# Hand-off views and their read-back, which must also fail on bad inputs
+step views make views-tsp views-check views-check-bad THREADS="$threads"
+
 # Project simulations
 step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threads"
 step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
