@@ -87,6 +87,47 @@ define prove_layout
 	tail -5 $$work/run.log; echo "equivalence of routed $3: exit $$status"; exit $$status
 endef
 
+# Equivalence of a mutant with the RTL
+# $(call prove_mutant,FOLDER,TOP,RTL,MUTATED_RTL,CLOCK,RESET) synthesizes the
+# mutated sources, proves that netlist equal to them, and then proves it equal to
+# a reference of the unchanged sources. Both proofs start after RESET, an input
+# held at 0 for three cycles of CLOCK, and compare every output in every cycle.
+# Registers that no reset sets may power up in any state, alike in the bits that
+# the checker pairs. Only exit 0 of both passes, so no answer within the budget
+# (exit 2) fails.
+define prove_mutant
+	@set -e; mkdir -p $1; work=$$(realpath $1)/equiv; rm -rf $$work; mkdir -p $$work/in; \
+	gatesyn ref --top $2 --threads $(THREADS) -o $$work/in/original.v $3 > $$work/original.log 2>&1 \
+	    || { tail -5 $$work/original.log; exit 1; }; \
+	gatesyn ref --top $2 --threads $(THREADS) -o $$work/in/mutated_rtl.v $4 > $$work/mutated_rtl.log 2>&1 \
+	    || { tail -5 $$work/mutated_rtl.log; exit 1; }; \
+	gatesyn --top $2 --lib $(abspath $(SLOW_LIB)) --threads $(THREADS) --same-polarity --stages $$work/in/stages \
+	    -o $$work/in/mutated.v $4 > $$work/synth.log 2>&1 || { tail -5 $$work/synth.log; exit 1; }; \
+	for golden in mutated_rtl original; do \
+	    { echo "input_paths:"; \
+	      echo "  - ['in/$$golden.v', 'in/$$golden.v.boxes']"; \
+	      echo "  - ['in/mutated.v', 'in/$$golden.v.boxes']"; \
+	      echo "verilog_design1_top: '$2'"; \
+	      echo "verilog_design2_top: '$2'"; \
+	      echo "liberty_files: ['$(abspath $(SLOW_LIB))']"; \
+	      echo "mode: reset"; \
+	      echo "reset: {$6: 0}"; \
+	      echo "reset_cycles: 3"; \
+	      echo "unset_registers: coupled"; \
+	      echo "golden_x: free"; \
+	      echo "coarse_cells: true"; \
+	      echo "clock: [$5]"; \
+	      echo "hints: ['in/stages']"; \
+	      echo "threads: $(THREADS)"; \
+	      echo "budget_wall_s: $(MUTANT_PROOF_BUDGET)"; \
+	      echo "report_json: '$$golden.report.json'"; \
+	      echo "log_file: '$$golden.equiv.log'"; } > $$work/$$golden.yaml; \
+	    status=0; (cd $$work && eqcheck --config $$golden.yaml > $$golden.run.log 2>&1) || status=$$?; \
+	    tail -3 $$work/$$golden.run.log; echo "equivalence of the mutated $2 with the $$golden sources: exit $$status"; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+endef
+
 comma := ,
 space := $(subst ,, )
 
