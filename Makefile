@@ -299,5 +299,6 @@ ci:
 include scripts/checks.mk
 include scripts/targets.mk
 include scripts/views.mk
+include scripts/mutants.mk
 
 all: $(FLOW_TARGETS)
