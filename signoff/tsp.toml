@@ -84,3 +84,9 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_quarter*.scan_in"]
 reason = "the partitions' flops take scan_in only while scan_en is 1, and scan_en is held at 0 in functional operation"
+
+# Power on the sustained traffic alone, as for the partition
+# The workload first loads the tables through the register port, so only its 400 events count.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

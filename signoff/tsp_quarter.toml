@@ -99,8 +99,7 @@ reason = "the column field has 5 bits for PHI0_BINS up to 20, and at PHI0_BINS =
 
 # Power of the busiest copy, u_quarter2, on the sustained traffic alone
 # The workload first loads the tables through the register port, which sends no hit to the
-# partitions, so only its 400 events are counted. The window opens at the run's "tables loaded"
-# line (63814.6 ns) and closes 400 events of 28 cycles later. Move it if the loading changes.
+# partitions, so only its 400 events count, between the times that the bench prints.
 [power]
-from_ns = 63815
-to_ns = 163600
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
