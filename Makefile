@@ -266,7 +266,7 @@ include flow/tsp.mk
 # sign-off command empties its output folder, so its log is kept beside it.
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets views-check views-check-bad \
-                 equiv-final-quarter equiv-final-top scan-quarter-sim scan-top-sim xcheck
+                 equiv-final-quarter equiv-final-top miter-mutant-decode-step scan-quarter-sim scan-top-sim xcheck
 
 signoff:
 	@status=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/checks.txt; \

@@ -105,6 +105,9 @@ step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_R
 step --pending equiv_final_quarter quarter-equivalence make equiv-final-quarter THREADS="$threads"
 step --pending equiv_final_top tsp-equivalence make equiv-final-top THREADS="$threads"
 
+# Proof of the equivalent mutant that the sign-off command leaves undecided
+step mutant-proof make miter-mutant-decode-step
+
 # Hand-off views and their read-back, which must also fail on bad inputs
 step views make views-tsp views-check views-check-bad THREADS="$threads"
 
