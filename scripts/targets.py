@@ -259,6 +259,8 @@ def read_summary(path):
             continue
         if words[0] == "ghost" and len(words) == 5:
             figures[("ghost", words[1])] = [float(word) for word in words[2:]]
+        elif words[0].startswith("class_") and len(words) == 3:
+            figures[("class", words[0][len("class_"):])] = words[1:]
         elif len(words) == 2:
             figures[words[0]] = words[1]
         else:
@@ -288,7 +290,7 @@ def clock_figures(summaries):
         spread = max(float(figures["tap_spread_late"]), float(figures["tap_spread_early"]))
         judge(f"tap_spread_{label}", spread <= TAP_SPREAD_NS,
               f"{1000 * spread:.1f} ps between the four taps against at most {1000 * TAP_SPREAD_NS:.0f}")
-        ghosts = {key[1]: value for key, value in figures.items() if isinstance(key, tuple)}
+        ghosts = {key[1]: value for key, value in figures.items() if isinstance(key, tuple) and key[0] == "ghost"}
         complete = len(ghosts) == GHOST_DIRECTIONS and all(value[0] == GHOST_BITS for value in ghosts.values())
         worst = min((value[2] for value in ghosts.values()), default=float("nan"))
         judge(f"ghost_hold_{label}", complete and worst >= 0,
