@@ -2,6 +2,8 @@ name,figure,value
 tsp,bench_event_interval,28
 tsp,bench_header_latency,20
 tsp,bench_record_latency,46
+tsp,bench_traffic_end_ns,163607
+tsp,bench_traffic_start_ns,63815
 tsp,cell_area_um2,454674
 tsp,core_area_um2,5.75726e+06
 tsp,die_area_um2,5.8564e+06
@@ -10,7 +12,7 @@ tsp,exceptions,15
 tsp,hold_slack_ns,0.097371
 tsp,max_delays_ns,8.91
 tsp,period_ns,8.91
-tsp,power_mw,188.739
+tsp,power_mw,206.959
 tsp,setup_slack_ns,0.47912
 tsp,synth_cells,25971
 tsp,timed_endpoints,28622
@@ -18,6 +20,8 @@ tsp,wire_length_um,3.75903e+06
 tsp_quarter,bench_event_interval,28
 tsp_quarter,bench_header_latency,20
 tsp_quarter,bench_record_latency,46
+tsp_quarter,bench_traffic_end_ns,163607
+tsp_quarter,bench_traffic_start_ns,63815
 tsp_quarter,cell_area_um2,212116
 tsp_quarter,core_area_um2,307506
 tsp_quarter,die_area_um2,319375
@@ -25,7 +29,7 @@ tsp_quarter,excepted_endpoints,20
 tsp_quarter,exceptions,5
 tsp_quarter,hold_slack_ns,0.086357
 tsp_quarter,period_ns,8.91
-tsp_quarter,power_mw,9.08875
+tsp_quarter,power_mw,11.2769
 tsp_quarter,setup_slack_ns,0.441683
 tsp_quarter,synth_cells,20865
 tsp_quarter,timed_endpoints,12728
