@@ -81,6 +81,12 @@ model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# The partition alone, to check cand_valid in every cycle and not only where the top captures it
+[[extra_bench]]
+top = "quarter_tb"
+files = ["tb/quarter_tb.sv"]
+plusargs = ["+seed=1 +quarter=0", "+seed=2 +quarter=1"]
+
 # Unused bits of the shift-table word
 [[allow]]
 what = "constant_output"
