@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Beside the sign-off command, the project runs checks of its own: the equivalence of both routed netlists with the RTL, scan shift simulations through the partition's chains and through the top with its four partitions, a four-state simulation of the top after reset, flat timing across both levels, and the targets that sign-off does not judge across the levels. Each is a make target in ``scripts/checks.mk`` or ``scripts/targets.mk``, and ``make ci`` runs them after the flow. ``make signoff`` rebuilds both levels to GDS, runs the sign-off command whole on ``tsp_quarter`` and then on ``tsp``, and runs every one of these checks, failing at the end if any of them failed. Which tool runs each of them is listed in ``tools/README.rst``.
+Beside the sign-off command, the project runs checks of its own: the equivalence of both routed netlists with the RTL, scan shift simulations through the partition's chains and through the top with its four partitions, a four-state simulation of the top after reset, flat timing across both levels, the targets that sign-off does not judge across the levels, the floorplan and scan checks, the read-back of the hand-off views and the proof of an equivalent mutant. Each is a make target in ``scripts/checks.mk``, ``scripts/targets.mk``, ``scripts/views.mk`` or ``scripts/mutants.mk``, and ``make ci`` runs them after the flow. ``make signoff`` rebuilds both levels to GDS with their views, runs the sign-off command whole on ``tsp_quarter`` and then on ``tsp``, and runs every one of these checks, failing at the end if any of them failed. It ends with both verdicts, one line for each check and its time, and keeps each level's sign-off output in ``build/signoff/<level>.log``. ``scripts/excerpts.sh`` then writes the excerpts of such a run into ``runs/excerpts``. Which tool runs each of them is listed in ``tools/README.rst``.
 
 Continuous integration
 ----------------------
@@ -47,6 +47,12 @@ Continuous integration
    * - ``tsp-equivalence``
      - ``make equiv-final-top``
      - the routed top netlist is proved equal to the RTL
+   * - ``mutant-proof``
+     - ``make miter-mutant-decode-step``
+     - the ``decode_step`` mutant is proved equivalent (section Equivalent mutants)
+   * - ``views``
+     - ``make views-tsp views-check views-check-bad``
+     - the hand-off views are built, every read-back passes, and every read-back fails on its bad input (section Hand-off views)
    * - ``quarter-scan``, ``tsp-scan``
      - ``make scan-quarter-sim``, ``make scan-top-sim``
      - every chain of the routed partition, and every chain of the routed top with its four partitions, shifts its patterns
@@ -145,6 +151,10 @@ A run fails when an input is missing, when a timed driver lacks parasitics, when
    * - ``ghost <from>-><to>``
      - bits, worst setup and worst hold slack of the ghost paths in one direction
 
+Each run also writes the worst setup and hold path of every class of path into ``<mode>_<corner>.classes``, with the paths in full in ``<mode>_<corner>.class_paths.rpt``. The classes are the ghost paths, the vote broadcast, the configuration bus, the candidates, the road-map and hit-buffer reads, the SRAM writes, both directions of the register port's crossing, the stub inputs, the track outputs, the register port's own ports, the resets, the readout and the partitions' insides, and in ``shift`` the scan inputs and outputs. A class that no path reaches fails the run, because its pattern is then wrong. With the register port's input delays deleted from the constraints, ``func_ss_100C_1v60`` failed with ``no path in class register_port_inputs``. ``runs/margins.rst`` gives the classes of the signed-off layouts.
+
+The ``func`` runs also compare each partition's port budgets (the input and output delays of ``constraints/tsp_quarter_func.sdc``) with what the top gives each copy's ports, in ``<mode>_<corner>.budgets``. That table is a report and fails nothing, because the slacks above already judge every path whole. ``doc/partition_budgets.rst``, Budgets at the final layout, gives it.
+
 ``make flat-timing-quarter`` runs the same script on the partition alone and prints its figures beside those of the flow's routed timing. On the partition of the first sign-off both gave the same setup and hold slack in all four runs (for example +0.372 and +0.496 ns in ``func`` at ``ss_100C_1v60``).
 
 To see a run fail, leave out the candidates' output delays::
@@ -202,6 +212,222 @@ Each of these targets then failed (``ir_drop_VDD`` at 3.125%), and a partition s
 
 The floorplan check looks for cells and supply wires in the keep-out, not for signal wires. Those are kept out by the obstruction on li1 to met4 that the floorplan puts there, and the sign-off command's routing check traces every wire.
 
+Hand-off views
+--------------
+
+``make views-tsp`` writes what the chip takes from the routed top into ``build/tsp/views``, beside a ``README.txt`` that lists the files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``tsp.gds``
+     - layout, with the SRAMs' and the partitions' layouts merged in
+     - copy of the flow's GDS
+   * - ``tsp.lef``
+     - abstract, with the keep-out left open
+     - ``flow/tsp_abstract.tcl``
+   * - ``tsp_<corner>.lib``
+     - timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, each in a session with only that corner loaded
+     - ``flow/tsp_timing_model.tcl``
+   * - ``tsp_<corner>.spef``
+     - top parasitics, extracted in the same session as the model
+     - ``flow/tsp_timing_model.tcl``
+   * - ``tsp.v``, ``tsp_quarter.v``
+     - final netlists of the top, with ``u_quarter0`` to ``u_quarter3`` as instances of ``tsp_quarter``, and of the partition
+     - copies of the flow's netlists
+   * - ``tsp_quarter_<corner>.spef``
+     - partition parasitics
+     - ``flow/tsp_views_spef.tcl``
+   * - ``tsp_func.sdc``, ``tsp_shift.sdc``
+     - constraints of each mode, as plain commands
+     - ``flow/tsp_views_sdc.tcl``
+
+The netlist is not flattened. To time the top with its partitions, you link ``tsp.v`` with ``tsp_quarter.v`` and the SRAMs' views, read ``tsp_<corner>.spef``, and read ``tsp_quarter_<corner>.spef`` with ``-path`` once for each partition instance.
+
+The abstract is first written with every layer in use closed over the die. The script then finds the keep-out among the floorplan's obstructions and cuts it out of the obstructions on li1 to met4, the layers that the floorplan keeps free there, and on the wells, because no cell is placed there. Each of these obstructions becomes four rectangles around the hole. ``flow/abstract_met5.py`` then replaces the met5 obstruction, which the tool writes over the whole die, by the block's own met5 shapes from the GDS, merged and cut into rectangles (756 in the signed-off layout). The chip can then see the met5 tracks that the block leaves free and reach the keep-out over them.
+
+The project's constraints take their port budgets from the mean clock arrival through the sign-off command's helper, which the chip team does not have. ``flow/tsp_views_sdc.tcl`` therefore reads each mode's constraints on the final database with the three corners loaded as scenes, each on its own SPEF, so that the helper picks the register nearest the mean arrival at all three corners at once. The timer then writes the constraints back as plain commands, with that register's clock pin as ``-reference_pin`` of every port delay. The library name that the writer puts into ``set_driving_cell`` is dropped, because it names the first corner's library, which a session at another corner does not hold. The rule fails when the written file holds anything but plain SDC (``scripts/views_check.py sdc-plain``): a command outside a fixed list of SDC commands, a Tcl variable, a bracketed command other than an object query, a ``source``, a path under ``/opt`` or a name of the helper.
+
+Read-back of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads each view back as the chip team would, with KLayout's Python module and the layout tool's timer, and fails if any part fails. Its logs and tables are in ``build/checks/views``, and its targets are defined in ``scripts/views.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Fails when
+   * - LEF against GDS
+     - ``views_check.py lef-gds``
+     - the GDS boundary (235/4) differs from the LEF size, a GDS shape lies outside it, the GDS pin shapes (datatype 16) of a metal layer differ from the LEF's pin rectangles, a GDS label lies on no LEF shape of its pin, a LEF pin has no label, or a signal pin does not reach the edge
+   * - Keep-out
+     - ``views_check.py lef-gds``
+     - a LEF obstruction or pin on li1 to met4 overlaps the keep-out, the GDS holds a shape from the wells to via4 there, apart from the routing blockage markers on datatype 10, or no met5 wire of the minimum width (1.6 um, with 1.6 um spacing to the LEF's met5 shapes) can run from a die edge to a place over the keep-out
+   * - Cover
+     - ``views_check.py lef-gds``
+     - a GDS shape of nwell, pwell or li1 to met5 lies outside the LEF's obstructions and pins on its layer
+   * - Plain constraints
+     - ``views_check.py sdc-plain``
+     - as in the rule above
+   * - Constraints in the timer
+     - ``views_check.tcl``, step ``sdc``, each mode at each corner
+     - the timer gives any warning or error while it reads the netlists, both levels' SPEF and the constraints, or the run does not reach its end. Only the warnings listed in ``tools/timer_warnings.txt`` are let through, each with its reason: fill and tap cells linked as empty boxes, the partition's 24 constant outputs without arcs, and one top net that drives several partition inputs, whose parts the SPEF gives once for each input.
+   * - Model against the routed top
+     - ``views_check.tcl``, steps ``design`` and ``model``, then ``views_check.py compare``
+     - a port's slack differs by more than the tolerance below, a port has a path on one side only, or a group has no path at all
+
+The check takes the keep-out from the LEF size by the floorplan's rule, a 200 um square centred at 60% of the width and 40% of the height (``doc/floorplan.rst``, Keep-out and die size). For the current die that is x 1352 to 1552 um and y 868 to 1068 um.
+
+For the model, the routed top (``tsp.v`` with its SPEF, the partition's timing views and the SRAMs' views) and a netlist that holds only the model are timed with the same probe constraints: both clocks propagated at a period of 100 ns, zero input and output delays, no input slew, and the constraints' output load of 0.020 pF. Derates and uncertainty are left out on both sides, as in the constraints that the model is written from. For every stub input and track output on ``clk`` and every register-port pin on ``reg_clk``, the check takes the worst setup and hold slack and subtracts the design's from the model's.
+
+The model may show at most 10 ps more slack than the routed top and at most 20 ps less. An optimistic model would hide a miss at the chip, and 10 ps is a tenth of the top's smallest hold slack (0.107 ns in shift mode at ``ff_n40C_1v95``). A pessimistic model only costs the chip some margin. In the layout tool's timer the models were at most 7.3 ps pessimistic. A first version of the check ran in OpenSTA (``sta``), where the ``stub_valid`` hold arcs at ``ss_100C_1v60`` came out up to 32.6 ps pessimistic, because each ``stub_valid`` bit feeds 33 registers with different clock arrivals and that timer merged them differently. The check now uses the layout tool's timer, as the project's other timing runs do.
+
+Results of the read-back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-tsp``, ``make views-check`` and ``make views-check-bad`` run in ``make signoff``, and their results on the signed-off layouts are those of ``runs/signoff_clean.rst``. The figures below are from a run with 4 threads on the same layouts (the flow of commit ``c43219c``, whose layouts the clean run rebuilt identically), in which every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - LEF against GDS
+     - 2420 x 2420 um on both sides. 529 pins agree, with 197 merged pin shapes on met2, 330 on met3 and 192 on met5, and 721 GDS labels on their pins.
+   * - Keep-out
+     - no LEF shape on li1 to met4 over it and no GDS shape from the wells to via4 in it. The LEF is open there on nwell, pwell and li1 to met4. Three free met5 ways reach it from a die edge, the first from the east edge between y 863.68 and 879.88 um (centre lines).
+   * - Plain constraints
+     - 1596 plain commands in each mode, with two reference pins, ``u_readout.queue[205]$_DFFE_PP_/CLK`` for ``clk`` and ``u_reg_reset_sync.capture[0]$_DFF_PN0_/CLK`` for ``reg_clk``
+   * - Constraints in the timer
+     - no warning beyond the listed ones in the six runs (11 listed warnings each)
+   * - Model against the routed top
+     - 330 ports on ``clk`` and 80 on ``reg_clk``, every one with a setup and a hold path on both sides
+
+.. list-table:: Model slack minus routed slack, most pessimistic and most optimistic port (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` setup
+     - ``clk`` hold
+     - ``reg_clk`` setup
+     - ``reg_clk`` hold
+   * - ``ss_100C_1v60``
+     - -1.6, +0.3
+     - -7.3, +0.1
+     - -3.5, +0.7
+     - -3.1, +0.0
+   * - ``tt_025C_1v80``
+     - -5.4, +0.1
+     - -3.8, +0.1
+     - -1.3, +0.3
+     - -2.0, +0.0
+   * - ``ff_n40C_1v95``
+     - -1.3, +0.1
+     - -2.2, +0.1
+     - -1.5, +0.1
+     - -1.0, +0.1
+
+To see each check fail, run ``make views-check-bad``. It writes bad inputs from the good views into ``build/checks/views/bad``, runs the check on each, and passes only when every check fails with the message given below. It took under a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Change
+     - Failure seen
+   * - ``pin_moved.lef``
+     - ``trk_valid`` moved 2 um along the east edge
+     - ``met3: LEF and GDS pin shapes differ by 2 pieces``, and the label of ``trk_valid`` on no LEF shape of its pin
+   * - ``keepout_closed.lef``
+     - one met3 obstruction over the keep-out
+     - ``1 LEF shapes on li1 to met4 overlap the keep-out``
+   * - ``met5_closed.lef``
+     - one met5 obstruction over the whole die, as the tool writes the abstract
+     - ``met5: no free way for a met5 wire from a die edge to the keep-out``
+   * - ``met1_open.lef``
+     - the met1 obstructions taken out
+     - ``met1: GDS shapes (68/20) lie outside the LEF's obstructions and pins``
+   * - ``helper.sdc``
+     - the ``source`` of the helper and a call of ``at_mean_arrival`` put back
+     - ``names the sign-off command's helper or a machine path``
+   * - ``missing_port.sdc``
+     - one input delay on a port ``stub_missing``
+     - ``[WARNING STA-0366] port 'stub_missing' not found``
+   * - ``library.sdc``
+     - the slow library named in ``set_driving_cell`` again, read at ``ff_n40C_1v95``
+     - ``[ERROR STA-0115] set_driving_cell: no library is named sky130_fd_sc_hd__ss_100C_1v60``
+   * - ``scaled_arc.lib``
+     - every table of ``trk_valid`` in the ``ss_100C_1v60`` model scaled by 1.05
+     - ``trk_valid`` hold +349.4 ps off the routed top
+
+A bad case that fails for another reason counts as a miss of the target. In a first run, a wrong output folder stopped the timer before it read ``missing_port.sdc``, and the log check failed because the run did not reach its end, which the target reported as a failure for another reason.
+
+Not checked in the hand-off views:
+
+* The model is compared only at the stub inputs, the track outputs and the register port, at zero input slew and at the constraints' output load. Its arcs at the scan ports, the resets and other slews and loads are not compared.
+* The free met5 ways to the keep-out are found from the LEF alone. No chip-level router has routed over them.
+* The LEF's antenna figures are not checked.
+* The abstract's pins are compared with the GDS, which is streamed from the same DEF, not with the routed database.
+
+Equivalent mutants
+------------------
+
+The sign-off command's ``mutants`` check replaces a mutant that its own proof shows to change no output, but on the whole top that proof can end undecided, and the mutant then stays a survivor. Such a mutant is proved on the module that holds it, against the unchanged RTL. ``scripts/mutate_rtl.py`` writes the mutated copy under ``build/mutants``, changing exactly one place on the named line, so no mutated RTL is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``rtl/tsp_config.sv`` line 275, ``step == 2'd0`` inverted in ``decode_step`` (survivor 100 of the top's draw)
+     - The read selects are loaded in steps 1 to 3 of an access instead of step 0. The response is taken in step 3 from the selects loaded by step 2, and the address and write bit that they decode are held from the start of the access, so the response is the same.
+
+``make equiv-mutant-decode-step`` synthesizes the mutated ``tsp_config``, proves that netlist equal to the mutated RTL, and then proves it equal to the unchanged RTL, after three cycles of ``rst_n`` low, with every output compared in every cycle. The first proof passed. The second ended with no answer (exit 2) when its search had used 549 s of the 600 s budget (``build/mutants/decode_step/equiv``), and two earlier runs of the same proof, with 600 s and 900 s, ended the same way. The read-select registers of the two designs differ in step 1 of every access, and the checker found no relation between them. That target therefore fails, and the open tools stand in for this step: ``make miter-mutant-decode-step`` joins both RTL versions in a miter that compares every output in every cycle, from a start of zeros, with every input free, both resets included. ABC then proves the miter's output low by signal correspondence and induction. It passed with ``Networks are equivalent`` (``build/mutants/decode_step/miter/prove.log``).
+
+To see the miter fail, invert ``state == BUSY`` on the same line instead. The selects are then loaded while the port is idle and hold the previous access's source::
+
+    make miter-mutant-decode-step DECODE_STEP_OLD="state == BUSY" DECODE_STEP_NEW="state != BUSY" \
+        DECODE_STEP_DIR=build/mutants/decode_step_bad
+
+ABC found a difference in frame 8 (``Networks are not equivalent``), and the target failed. With the same two variables, ``make equiv-mutant-decode-step`` also ended with exit 1 (not equivalent) after 12 s and named ``decode_step`` as the likely cause, so that setup can fail as well.
+
+The survivors in the sums behind the ``more`` bit, survivor 23 of the partition's draw and survivor 3 of the top's, are caught by the last phases of the bench's ``review`` test (``signoff run ... --only bench,coverage,mutants`` into ``build/mut_quarter`` and ``build/mut_top``, where the bench's runs took 19.0 s and 19.7 s together). Each phase puts six kept roads into one quarter, split in every possible way between the two halves of every node of the sum over the columns and of the sum over the Pt bins.
+
+Four survivors of the partition's draw change the partition's ``cand_valid`` but not the top's ports, because ``tsp_merge`` captures candidates only in the five cycles from +11 to +15 of an event after the first one, and the top's bench may not look inside ``dut``. They are caught by a second bench of ``tsp_quarter`` alone, ``tb/quarter_tb.sv``, which ``signoff/tsp_quarter.toml`` lists as ``[[extra_bench]]``.
+
+The bench drives the ports as the top does. ``vote_start`` comes every 28 cycles, each layer votes only in the slots of its parity, invalid votes carry stale fields, and the ghost inputs change at +7, when a neighbor's ghost output register would. The shift table of every quarter is written and read back between events, with some shifts outside -2 to +2. Each run applies 16 resets, the first at power-up and the others at random points of the traffic. From the votes that it drove, the bench computes every event's kept roads as the interface document gives them (section "Track finding") and expects the first five in the order of ``(b, c)`` at +10 to +14, one a cycle, with the layer mask and ``more``. It compares ``cand_valid`` and ``cand_data`` with that in every cycle, so a candidate outside those cycles, a sixth candidate, a candidate before the first event after a reset has closed, or a nonzero ``cand_data`` while ``cand_valid`` is low fails the run. ``cfg_rdata`` is also checked in every cycle. Note that the ghost inputs are random edge columns rather than a neighbor's own confirmed roads, and that the shift table is never written while an event is in progress.
+
+The runs for quarters 0 and 1 passed with no mutant on, in 0.11 to 0.19 s each (``build/qbench/mutants/bench1``), and ``signoff run signoff/tsp_quarter.toml --only bench,mutants`` into ``build/qbench`` caught all four survivors, so the draw came to 30 of 30 and 20 of 20. At a release only the design's own bench counts, and it catches 29 of 30 and 17 of 20. The ``bench`` check of that configuration runs the top's bench alone, so the partition's bench was run there only as the baseline of the mutants check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Extra candidates
+     - Verdict in ``build/qbench``
+   * - 7
+     - ``rtl/tsp_quarter.sv`` line 86, ``step[3]`` stuck at 1 in ``step != '0``
+     - the step counter runs on, so the kept roads are loaded and sent again 9 and 18 cycles later
+     - caught by ``quarter_tb``, run ``seed=1,quarter=0``
+   * - 91
+     - ``rtl/tsp_quarter.sv`` line 80, ``step`` reset to 2
+     - the roads left in the arrays are sent in the first cycles after a reset
+     - caught by ``quarter_tb``, run ``seed=1,quarter=0``
+   * - 102, 104
+     - ``emit`` stuck at 1 (``rtl/quarter_priority.sv`` line 186, ``rtl/tsp_quarter.sv`` line 92)
+     - kept roads after the fifth, and any left from the previous event, are sent too
+     - caught by ``quarter_tb``, run ``seed=1,quarter=0``
+
+To see the bench fail, each of the four changes was also made by hand in a copy of the RTL under ``build/qbench_bad``, and both runs failed on every copy. With ``step`` reset to 2, the run with seed 1 for quarter 0 printed this line first and ended with ``BENCH FAIL``::
+
+    BENCH FAIL: cycle 662 (5898.4 ns): candidate 0fb44 before the first event after reset 3 was closed
+
 Results
 -------
 
@@ -246,6 +472,12 @@ A run of ``make ci`` from a fresh clone of commit ``b608842``, with no ``build``
    * - ``quarter-equivalence``, ``tsp-equivalence``
      - 14
      - equivalent
+   * - ``mutant-proof``
+     - ``make miter-mutant-decode-step``
+     - the ``decode_step`` mutant is proved equivalent (section Equivalent mutants)
+   * - ``views``
+     - ``make views-tsp views-check views-check-bad``
+     - the hand-off views are built, every read-back passes, and every read-back fails on its bad input (section Hand-off views)
    * - ``quarter-scan``, ``tsp-scan``
      - 4
      - 10 and 56 chains passed
@@ -259,4 +491,4 @@ Not checked yet
 ---------------
 
 * The project's floorplan check does not trace signal wires through the keep-out. The obstruction on li1 to met4 keeps the router out, and the sign-off command's routing check traces every wire.
-* The top's static drop is judged with 110 mW for each partition, an estimate scaled from the top's power per cell, because the partition's timing view carries no power. The partition's own sign-off run measured 9.1 mW with the bench's workload, so the figure errs on the high side.
+* The top's static drop is judged with 11.3 mW for each partition copy, the busiest copy's measured power on the sustained workload rounded up (``runs/power.rst``), because the partition's timing view carries no power. The targets fail if the partition's sign-off report gives more, or more than 2% less. The top's own cells take default activity in that analysis, and the SRAMs 6 mW each.

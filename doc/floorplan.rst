@@ -3,7 +3,7 @@ Floorplan, clock tree and power grid
 
 The sector processor is a hard macro of 2420 x 2420 um. Its west part holds the four road maps in one column, its south part the two stacks of hit buffers with the readout in the corridor between them, and its north-east part the block of four partitions (``u_quarter0`` to ``u_quarter3``). Stubs enter on the west edge, records leave on the east edge, and clocks, resets, the register port and scan come in on the south edge. The floorplan follows the data flow of the specification (section Pipeline), in which a stub crosses the die once from west to east and the vote broadcast reaches every partition in one cycle.
 
-The scripts find every macro by its master and instance name and derive every position from the LEF sizes, so the floorplan follows the partition's abstract until the outline is frozen at RTL freeze. The figures below are those of the current build, with a partition abstract of 627.90 x 508.64 um.
+The scripts find every macro by its master and instance name and derive every position from the LEF sizes, so the floorplan follows the partition's abstract until the outline is frozen at RTL freeze. The figures below were read from the signed-off layout (``build/tsp/final/tsp.odb`` of the clean run in ``runs/signoff_clean.rst``), with a partition abstract of 627.90 x 508.64 um. The placement blockages over the column gap, the stack gaps and the block's channels are soft, so they lower the placer's density there but do not keep cells out. The cell counts in the table are those of that layout.
 
 Regions
 -------
@@ -36,41 +36,41 @@ Regions
      - register port, reset synchronizers, port 0 of road map 0
      - below y 336.4, x 60 to 743.1
    * - Column gap
-     - wires from channel A and the register area to the south band, read-address wires, no cells
+     - wires from channel A and the register area to the south band, read-address wires, and 687 cells of the top's logic, since its blockage is soft
      - x 743.1 to 823.1
    * - West stack
      - ``u_hit_buffer0`` (lower) and ``u_hit_buffer2`` (upper)
      - x 823.1 to 1302.9, y 93.2 to 973.7
    * - East stack
      - ``u_hit_buffer1`` (lower) and ``u_hit_buffer3`` (upper)
-     - x 1859.8 to 2339.6, y 93.2 to 973.7
+     - x 1899.8 to 2379.58, y 93.2 to 973.7
    * - Stack gaps
-     - read data and read address of the hit buffers, no cells
+     - read data and read address of the hit buffers, and 114 (west) and 172 (east) cells, since their blockages are soft
      - y 490.7 to 576.2
    * - East lane
      - write pins of the east stack
-     - x 2339.6 to 2370
+     - x 2379.58 to 2409.94
    * - Corridor
      - readout, window table, merge, record, valid masks
-     - x 1302.9 to 1859.8, below y 973.7
+     - x 1302.88 to 1899.8, below y 973.7
    * - Keep-out
      - process monitor, no cells and no shapes from li1 to met4
-     - x 1328 to 1528, y 868 to 1068
+     - x 1352 to 1552, y 868 to 1068
    * - Clock lane
      - ``clk`` pin and the H-tree trunk
-     - x 1528 to 1568
+     - x 1552 to 1592
    * - South band
      - south vote copy, votes and configuration bus of quarters 0 and 3, write pins of the upper hit buffers, ``trk_*`` pins
-     - y 973.7 to 1240.3
+     - y 973.7 to 1240.32
    * - West of the block
      - vote registers, vote copies
-     - x 823.1 to 1034.1, above y 973.7
+     - x 823.1 to 1073.64, above y 973.7
    * - Partition block
      - the four partitions with a cross of plain channels
-     - x 1034.1 to 2339.1, y 1240.3 to 2307.2
+     - x 1073.64 to 2378.66, y 1240.32 to 2307.24
    * - North band
      - north vote copy and configuration bus of quarters 1 and 2
-     - above y 2307.2
+     - above y 2307.24
 
 Macros
 ------
@@ -185,7 +185,7 @@ In y the partition block sits north of the keep-out with a south band of 170 um 
 
 The block's corners are snapped to the track grid after the keep-out has moved with H, so the script raises H in steps of 10 um until the north band keeps 100 um. That gives H = 2420 um.
 
-The band above the keep-out carries the 177 vote wires and the configuration bus of quarters 0 and 3 and pair 3's writes, about 300 horizontal wires, over the 200 um where met1 to met4 end at the keep-out's top edge. With 140 um there the global route overflowed along the band. At 170 um the band routes, and the north band, which carries the same votes to quarters 1 and 2 without a keep-out in the way, gives up the 50 um. The die is 5.76 mm2, 4% more than the plan's 2340 x 2370 um.
+The band above the keep-out carries the 177 vote wires and the configuration bus of quarters 0 and 3 and pair 3's writes, about 300 horizontal wires, over the 200 um where met1 to met4 end at the keep-out's top edge. With 140 um there the global route overflowed along the band. At 170 um the band routes, and the north band, which carries the same votes to quarters 1 and 2 without a keep-out in the way, gives up the 50 um. The die is 2420 x 2420 um, 5.86 mm2 (sign-off's ``die_area_um2`` of 5,856,400 um2 in the clean run of ``runs/signoff_clean.rst``), which is 5.6% more than the plan's 2340 x 2370 um (5.55 mm2). The core is 2400 x 2400 um, 5.76 mm2.
 
 The core is inset 10 um from the die edge and snapped to the rows. Rows within 2 um of the keep-out are cut, so no tap or rail comes close enough to it that the grid cannot reach.
 
@@ -198,7 +198,7 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Span (um)
+     - Span of pin centres in the signed-off layout (um)
      - Layer
    * - West
      - ``stub_data`` and ``stub_valid`` of pair p
@@ -213,32 +213,32 @@ Pins
    * - East
      - ``trk_data``, ``trk_valid``
      - 65
-     - 973.7 to 1240.3, the south band
+     - 975.46 to 1237.94, in the south band
      - met3
    * - South
      - ``rst_n``, ``reg_rst_n``, ``reg_clk``, ``reg_*``
      - 83
-     - 60 to 743.1
+     - 64.17 to 738.99
      - met2
    * - South
      - ``clk``
      - 1
-     - 1548, in the clock lane
+     - 1572.05, in the clock lane
      - met2
    * - South
      - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 9 and 30 to 55
      - 73
-     - 1568 to 1859.8
+     - 1613.91 to 1897.73
      - met2
    * - South
      - ``scan_in`` and ``scan_out`` of chains 10 to 19 (quarter 1)
      - 20
-     - 10 to 60
+     - 11.27 to 58.65
      - met2
    * - South
      - ``scan_in`` and ``scan_out`` of chains 20 to 29 (quarter 2)
      - 20
-     - 2340 to 2370
+     - 2380.73 to 2409.25
      - met2
 
 The west edge holds 265 pins on 2420 um, the east edge 65 and the south edge 197 on 2420 um. The north edge has none. Each pair's stub pins are spread over the height of its own road map rather than crowded at its channel's mouth, so their wires run along the west strip and enter the channel from both sides. The chains of quarters 1 and 2 end on the partitions' north edges, so their pins sit at the two south corners and their wires run up the west strip and the east margin. From the middle of the south edge they took the block's vertical channel.
@@ -259,7 +259,7 @@ The readout is fenced into the corridor, without the keep-out, for the global pl
 
 The global placement runs timing-driven, but its own repair is not kept. That repair sizes and buffers at a rough placement, and at this die it added 41% of cell area in about 17,000 buffers, none of which could enter a fence. The fences are then released, and ``repair_design`` and ``repair_timing`` run on the legal placement, so their buffers go where their nets run.
 
-The top's flops are swapped for scan flops before the first global placement and stitched by location after it into chains 40 to 54 (``clk``) and chain 55 (``reg_clk``). The current build has 15 chains of 422 or 423 flops and one of 89.
+The top's flops are swapped for scan flops before the first global placement and stitched by location after it into chains 40 to 54 (``clk``) and chain 55 (``reg_clk``). The signed-off layout has 15 chains of 426 or 427 flops and one of 89 (``build/tsp/place/chains.txt``).
 
 Clock tree
 ----------
@@ -366,7 +366,7 @@ The drop limit of 3% per rail is shared out between the levels, since a partitio
 
     drop = I_total x (p / H) x 0.0285 x W / (8 w).
 
-For an estimated 0.59 W (0.33 A a rail), this is 15 mV, or 0.8%, for an even load. The load is not even, since the partitions draw most of the current in one quarter of the die, so the grid keeps about half of the top's share in hand. With the SRAMs at 6 mW each, each partition at an estimated 110 mW and the top's logic at the typical corner with default activity, the grid analysis of the current placement gives 27.0 mV (1.50%) on both VDD and VSS. The partition's figure is an estimate, scaled from the top's power per cell, until the partition's own power is measured.
+For an estimated 0.59 W (0.33 A a rail), this is 15 mV, or 0.8%, for an even load. The load is not even, since the partitions draw most of the current in one quarter of the die, so the grid keeps about half of the top's share in hand. With the SRAMs at 6 mW each, each partition at its measured 11.3 mW (the busiest copy on the sustained workload, ``runs/power.rst``) and the top's logic at the typical corner with default activity, the grid analysis of the signed-off layout gives 8.13 mV (0.452%) on VDD and 7.95 mV (0.441%) on VSS. An earlier analysis with an assumed 110 mW per partition gave 27.3 mV (1.52%), so the grid has much more in hand than this section's first estimate.
 
 Running the stages
 ------------------
@@ -421,7 +421,7 @@ Each stage is a script in ``flow/`` for the layout tool (see ``tools/README.rst`
      - early sign-off on the placed DEF
      - ``build/signoff_early_tsp``
 
-A session reads one corner only (``CORNER``, with ``CORNER_LIB`` for the cells), so a fast view never takes a slow clock-to-output. ``ir-tsp`` takes the partition's power from ``QUARTER_POWER_MW`` (110 by default).
+A session reads one corner only (``CORNER``, with ``CORNER_LIB`` for the cells), so a fast view never takes a slow clock-to-output. ``ir-tsp`` takes the partition's power from ``QUARTER_POWER_MW`` (11.3 mW by default, ``runs/power.rst``).
 
 Results of the current build
 ----------------------------
@@ -434,7 +434,7 @@ The build used the partition's abstract and views of 627.90 x 508.64 um. Figures
    * - Figure
      - Value
    * - Die, core
-     - 2420 x 2420 um, 2400 x 2400 um (5.76 mm2)
+     - 2420 x 2420 um (5.86 mm2), 2400 x 2400 um (5.76 mm2)
    * - Placed cells (without taps), area
      - 41,564 cells, 0.436 mm2
    * - Utilization of the core outside the macros, placed

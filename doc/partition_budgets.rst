@@ -162,3 +162,70 @@ The worst slack of each group in the placed partition, with ideal clocks and pla
      - 0.27
 
 These figures rest on placement parasitics and ideal clocks, so they are estimates until the partition is routed and its tree is built.
+
+Budgets at the final layout
+---------------------------
+
+The flat timing runs (``make flat-timing``, ``scripts/flat_timing.tcl``) measure what the routed top gives each partition's ports and write it beside each budget in ``build/checks/flat_timing/func_<corner>.budgets``. An input's figure is its arrival at the partition's pin, and an output's is the time that the top's path from the pin needs, found from the required time at the pin. Both count from the mean of the early and late clock arrival at that copy's registers, as the budgets do. The figures below are those of the clean run in ``runs/signoff_clean.rst``, for ``u_quarter0`` to ``u_quarter3`` in that order. The maximum is taken at ``ss_100C_1v60`` and the minimum at ``ff_n40C_1v95``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max (ns)
+     - Top, max at ss (ns)
+     - Budget, min (ns)
+     - Top, min at ff (ns)
+     - Verdict
+   * - ``vote_data``, ``vote_start`` (in)
+     - 6.0
+     - 3.67, 5.01, 5.69, 4.61
+     - 0.0
+     - 0.23, 0.38, 0.54, 0.40
+     - within
+   * - ``rst_n`` (in)
+     - 4.0
+     - 1.47, 2.77, 2.77, 1.47
+     - 0.0
+     - 0.29, 0.69, 0.68, 0.26
+     - within
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` (in)
+     - 4.0
+     - 3.48, 4.07, 4.43, 3.78
+     - 0.0
+     - 0.40, 0.74, 0.75, 0.41
+     - over in ``u_quarter1`` and ``u_quarter2``
+   * - ``cfg_rdata`` (out)
+     - 4.0
+     - 3.46, 5.45, 5.30, 4.58
+     - 0.0
+     - 0.33, 0.40, 0.48, 0.35
+     - over in ``u_quarter1`` to ``u_quarter3``
+   * - ``cand_valid``, ``cand_data`` (out)
+     - 5.0
+     - 5.33, 4.69, 3.82, 4.39
+     - 0.0
+     - 0.12, 0.24, 0.17, 0.10
+     - over in ``u_quarter0``
+   * - ``ghost_a_out``, ``ghost_b_out`` (out)
+     - 4.6
+     - 3.31, 3.37, 3.37, 3.31
+     - 0.0
+     - 0.79 in each
+     - within
+   * - ``ghost_a_in``, ``ghost_b_in`` (in)
+     - 4.6
+     - 3.15, 3.39, 3.39, 3.15
+     - -0.5
+     - 0.25, 0.23, 0.23, 0.25
+     - within
+   * - ``quarter_id`` (in), ``scan_in``, ``scan_out``
+     - 0.5, 4.0, 4.0
+     - not timed
+     - 0.0
+     - not timed
+     - tied at the top, and false paths in ``func``
+
+Every minimum is met with room, and the ghost inputs arrive 0.73 ns or more after the -0.5 ns that the partition was closed against. Three maxima are exceeded. The configuration bus runs up to 3 mm between ``u_config`` and the partitions in the north and east of the block, and the candidates of ``u_quarter0`` reach ``u_merge`` in the south band. In both cases the capturing register's clock, taken early with the on-chip variation derate, arrives about 0.5 ns before the partition's mean, and the top's share of the path pays for that too.
+
+The paths still meet timing, because the partition's inside has more margin than the excess. At ``ss_100C_1v60`` the partition alone leaves 0.871 ns on the configuration inputs, 2.836 ns on ``cfg_rdata`` and 1.127 ns on the candidates (``runs/margins.rst``), against excesses of 0.43, 1.45 and 0.33 ns. The top's sign-off times the partitions by their own timing views and flat timing times them by their netlists, and both pass, so the excess is not a timing miss. It means that the partition's sign-off alone no longer covers these ports. The fix is to raise the three budgets to 4.6, 5.8 and 5.6 ns and close the partition against them. That was run once: the partition closed at +0.322 ns setup and +0.077 ns hold, but the top, placed anew around the new timing views, left one global-route edge over capacity at the column gap's north mouth, so this release keeps the budgets above.

@@ -64,6 +64,38 @@ Sizing
 
 The parameter ``PHI0_BINS`` (P) is the number of coarse phi0 bins per quarter, accepted from 8 to 20, planned 16. It is set in ``rtl/tsp_pkg.sv``. The value and the cell counts that decided it are in ``runs/``.
 
+The sizes of the signed-off layouts are below, from the final stage's ``layout.txt`` of each level and from the sign-off reports of the clean run in ``runs/signoff_clean.rst``. Placed standard cells are counted without tap cells, antenna diodes and fillers. The flow places no decap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition (each copy)
+     - Top
+     - Four partitions and the top
+   * - Cells after synthesis (sign-off's ``logic_cells``)
+     - 20,830
+     - 25,953
+     - 109,273
+   * - Placed standard cells
+     - 24,044
+     - 43,556
+     - 139,732
+   * - Tap cells, antenna diodes
+     - 4,070, 56
+     - 33,264, 1,022
+     - 49,544, 1,246
+   * - Standard-cell area (um2)
+     - 211,975.8
+     - 452,116.1
+     - 1,300,019.3
+   * - Utilization
+     - 70.6% of the core, taps and diodes included
+     - 19.2% of the core outside the macros, taps and diodes included
+     - 22.2% of the die's 5,856,400 um2, standard-cell area alone
+
+The requirements estimated about 102,000 placed cells. The layouts place 139,732, or 37% more. Synthesis gives 109,273 cells, and buffering, the clock trees, hold repair, tie cells and the port buffers add the rest.
+
 Pipeline
 --------
 

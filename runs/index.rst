@@ -126,3 +126,33 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 212,116, 454,674
      - ``excerpts/quarter_signoff_whole.txt``, ``excerpts/tsp_signoff_whole.txt``
+   * - First clean ``make signoff`` (before the power window)
+     - partition, top
+     - GDS, whole sign-off, project checks
+     - +0.442, +0.479
+     - 0
+     - +0.086, +0.097
+     - 0
+     - 0
+     - 212,116, 454,674
+     - ``signoff_clean.rst`` (both levels passed; the make failed on the congestion picture of a top without overflow)
+   * - Power of each partition copy on the sustained traffic
+     - partition, top
+     - sign-off power and drop
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``
+   * - Partition budgets raised to the routed top's figures
+     - partition, top
+     - global route
+     - +0.322 (partition)
+     - 0
+     - +0.077 (partition)
+     - 1 edge (top)
+     -
+     - 212,929 (partition)
+     - ``../doc/partition_budgets.rst``, Budgets at the final layout (not adopted)
