@@ -30,7 +30,7 @@ Outline
      - ``CLASS BLOCK``, no ``SYMMETRY`` statement
      - ``tsp.lef``
 
-You place the block R0, so that the stub pins face the deserializers on the west and the track pins face the serializer on the east. No other orientation was checked. The abstract obstructs nwell, pwell and li1 to met4 over the whole outline except the keep-out, and met5 over the whole outline. Your own cells and wires must stay outside the outline, except for the monitor in the keep-out and the supply connections at the strap ends.
+You place the block R0, so that the stub pins face the deserializers on the west and the track pins face the serializer on the east. No other orientation was checked. The abstract obstructs nwell, pwell and li1 to met4 over the whole outline except the keep-out, and met5 where the block has met5 shapes. Your own cells and wires must stay outside the outline, except for the monitor in the keep-out and the supply connections at the strap ends.
 
 Signal pins
 -----------
@@ -416,7 +416,7 @@ The shift simulation of the routed netlists (``make scan-top-sim``, ``doc/checks
 Power
 -----
 
-The power figures come from the sign-off command's power check at ``tt_025C_1v80``, with the activity of the testbench's workload run (``runs/power.rst``). The sustained figures count only the 400 events of that run, from 63,815 to 163,600 ns.
+The power figures come from the sign-off command's power check at ``tt_025C_1v80``, with the activity of the testbench's workload run (``runs/power.rst``). The sustained figures count only the 400 events of that run, from 63,815 to 163,607 ns, which the workload prints as ``traffic_start_ns`` and ``traffic_end_ns``.
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +439,9 @@ The power figures come from the sign-off command's power check at ``tt_025C_1v80
    * - Top level's cells and SRAMs, whole run
      - 152.384
      - Power by class
-   * - Whole block, sustained, summed (161.849 + 4 x 11.277)
-     - 206.96
-     - Top by hierarchy, not measured in one run
-   * - Whole block in the whole sign-off run (152.384 + 4 x 9.089)
-     - 188.739
-     - Top by hierarchy
+   * - Whole block, sustained (161.849 + 4 x 11.277)
+     - 206.959
+     - Top by hierarchy, and the whole sign-off of the top recorded in ``runs/signoff.csv``
 
 These figures leave out glitch power, because the activity comes from a simulation without cell delays. The workload sends the full stub rate in one event of four. A stream at the full rate in every event would draw more and was not measured. No other corner was run, and the SRAMs' power is only that of their views plus the assumed 6 mW each.
 
@@ -461,7 +458,7 @@ Hand-off views
    * - ``tsp.gds``
      - layout, with the SRAMs' and the partitions' layouts merged in
    * - ``tsp.lef``
-     - abstract, open on nwell, pwell and li1 to met4 over the keep-out
+     - abstract, open on nwell, pwell and li1 to met4 over the keep-out, and on met5 wherever the block has no met5 shape
    * - ``tsp_<corner>.lib``
      - timing model, one for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, each written with only that corner loaded
    * - ``tsp.v``
@@ -477,7 +474,7 @@ Hand-off views
 
 For the chip's own timing you use the LEF and the timing models. The netlists, parasitics and constraints let you time the block itself, for example in a flat run, and they must be linked with the SRAMs' views from ``sky130_sram_macros``.
 
-``make views-check`` (``scripts/views.mk``) reads the views back. It compares the LEF's pin shapes and its opening at the keep-out with the GDS, checks that the constraints are plain commands, reads each mode's constraints on the netlists with the parasitics at each corner, and times the ports of the routed top and of its model at each corner, which must agree within 20 ps. ``make views-check-bad`` gives each of these checks a damaged copy, on which it must fail. Neither target was run for this note, and no result is given here.
+``make views-check`` (``scripts/views.mk``) reads the views back. It compares the LEF's pin shapes and its opening at the keep-out with the GDS, looks for a free met5 way from a die edge to the keep-out, checks that the constraints are plain commands, reads each mode's constraints on the netlists with the parasitics at each corner, and times the ports of the routed top and of its model at each corner, which must agree within 10 ps where the model is optimistic and 20 ps where it is pessimistic. ``make views-check-bad`` gives each of these checks a damaged copy, on which it must fail. Both ran in the clean run and passed (``doc/checks.rst``, Hand-off views). The models were at most 7.3 ps pessimistic and 0.7 ps optimistic.
 
 Estimates on the SRAMs' typical views
 -------------------------------------
@@ -513,11 +510,11 @@ The SRAMs' power and their share of the drop rest on their views and the assumed
 Not checked
 -----------
 
-- No router has reached the monitor. The met5 windows above were read from the DEF. The abstract obstructs met5 over the whole outline and does not show them.
+- No router has reached the monitor. The met5 windows above were read from the DEF, and the read-back found them on the abstract too, but no chip-level router has routed over them.
 - Only R0 was built and checked.
 - The drop is static, at the typical corner only, with estimated SRAM power and default activity in the top level's cells. Dynamic drop and electromigration were not analysed.
 - The power was not measured at the full stub rate in every event, at any corner other than ``tt_025C_1v80``, or with glitches.
-- The timing models were not read back against the routed top for this note (``make views-check``).
+- The timing models were compared with the routed top only at the stub, track and register-port pins, at zero input slew and the constraints' output load.
 - Flat timing does not run the typical corner. The ``tt_025C_1v80`` clock figures come from the hand-off views alone.
 - No capture mode is constrained and no test patterns were generated.
 - Sign-off's DRC of the top treats the partitions and the SRAMs as black boxes and did not check metal density (sign-off log of the clean run, ``build/signoff/tsp.log``).

@@ -129,7 +129,7 @@ The table sums ``power/instances.tsv`` of the two top runs by the instance names
      - 14.026
      - 22.479
 
-In these runs the partitions count 0 mW, because the sign-off command takes a hardened block's power from the block's own whole run under ``build/signoff``, and there was none. A temporary configuration that named ``build/power_q2_window/report.json`` as the partition's ``report`` did not change that. The whole sign-off recorded in ``runs/signoff.csv`` gave the top 188.739 mW, which is 152.384 mW plus 4 x 9.089 mW. With the partition's new figure the top's sustained power is 161.849 + 4 x 11.277 = 206.96 mW. That sum was not measured in one run.
+In these runs the partitions count 0 mW, because the sign-off command takes a hardened block's power from the block's own whole run under ``build/signoff``, and there was none. A temporary configuration that named ``build/power_q2_window/report.json`` as the partition's ``report`` did not change that. The whole sign-off recorded in ``runs/signoff.csv`` gave the top 188.739 mW, which is 152.384 mW plus 4 x 9.089 mW. With the partition's new figure the top's sustained power is 161.849 + 4 x 11.277 = 206.96 mW. The whole sign-off of both levels with the windows below, recorded in ``runs/signoff.csv``, then gave 11.277 mW for the partition and 206.959 mW for the top in one run each.
 
 Partition copies
 ----------------
@@ -181,7 +181,7 @@ The 110 mW of the project's own drop check was not a measurement. It was scaled 
 Fix
 ---
 
-``signoff/tsp_quarter.toml`` now counts activity from 63,815 to 163,600 ns, which is the 400 events at 28 cycles each from the "tables loaded" line. ``designs/tsp_quarter.json`` names ``dut.u_quarter2``, the busiest copy. The workload and the design are unchanged. ``ir-tsp`` loads each partition with ``QUARTER_POWER_MW`` = 11.3 mW, the 11.277 mW of ``build/power_q2_window`` rounded up, and writes the figure it used to ``build/tsp/ir/quarter_power.txt``. ``make targets`` now fails (``ir_partition_power``) when the partition's sign-off report gives more than that figure, or more than 2% less. Run on its own through ``scripts/targets.py``'s drop functions, the check failed on the old 110 mW against the 9.089 mW run and on 11.0 mW against the 11.277 mW run, and passed on 11.3 mW. A missing or unreadable figure fails ``ir_drop``.
+``signoff/tsp_quarter.toml`` first counted activity from 63,815 to 163,600 ns, the 400 events at 28 cycles each from the "tables loaded" line. The workload now prints ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns`` (63,815 and 163,607 ns), and both levels' ``[power]`` windows name those figures, so the window moves with the bench. The partition's figure stayed 11.277 mW. ``designs/tsp_quarter.json`` names ``dut.u_quarter2``, the busiest copy. The workload and the design are unchanged. ``ir-tsp`` loads each partition with ``QUARTER_POWER_MW`` = 11.3 mW, the 11.277 mW of ``build/power_q2_window`` rounded up, and writes the figure it used to ``build/tsp/ir/quarter_power.txt``. ``make targets`` now fails (``ir_partition_power``) when the partition's sign-off report gives more than that figure, or more than 2% less. Run on its own through ``scripts/targets.py``'s drop functions, the check failed on the old 110 mW against the 9.089 mW run and on 11.0 mW against the 11.277 mW run, and passed on 11.3 mW. A missing or unreadable figure fails ``ir_drop``.
 
 Summed drop
 -----------
@@ -224,9 +224,7 @@ The limit is under 3.0% for each rail.
 Not checked
 -----------
 
-* A run with ``--only ir``, as ``make ir-quarter`` starts it, gives the drop but no ``power_mw``, so ``make targets`` cannot read the partition's power from its report. The committed configuration's own run of that kind (``build/power_quarter_final``) gave the same drop as ``build/power_q2_window``, 0.017833% on VPWR and 0.012444% on VGND.
-* The window is given in ns. It must be moved by hand if the bench's table loading changes length, because the bench prints no figure for the start and end of its traffic.
-* ``signoff/tsp.toml`` has no window, so the top's own sign-off figure still averages over the table loading (152.384 against 161.849 mW for the top's cells and SRAMs).
+* ``make ir-quarter`` now runs the power check with the drop (``--only power,ir``), because a run of the drop alone gives no ``power_mw`` for the targets to compare.
 * The workload's events are light three times in four. An event stream at the full stub rate every 28 cycles would draw more, and was not measured.
 * ``ir-tsp`` loads each SRAM with 6 mW, while sign-off counts its Liberty power (4.3 to 6.2 mW) plus 6 mW. The top's cells there take default activity, not the workload's.
 * Glitch power is left out, since the activity comes from a simulation without cell delays.
