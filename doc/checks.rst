@@ -249,7 +249,7 @@ The netlist is not flattened. To time the top with its partitions, you link ``ts
 
 The abstract is first written with every layer in use closed over the die. The script then finds the keep-out among the floorplan's obstructions and cuts it out of the obstructions on li1 to met4, the layers that the floorplan keeps free there, and on the wells, because no cell is placed there. Each of these obstructions becomes four rectangles around the hole. ``flow/abstract_met5.py`` then replaces the met5 obstruction, which the tool writes over the whole die, by the block's own met5 shapes from the GDS, merged and cut into rectangles (756 in the signed-off layout). The chip can then see the met5 tracks that the block leaves free and reach the keep-out over them.
 
-The project's constraints take their port budgets from the mean clock arrival through the sign-off command's helper, which the chip team does not have. ``flow/tsp_views_sdc.tcl`` therefore reads each mode's constraints on the final database with the three corners loaded as scenes, each on its own SPEF, so that the helper picks the register nearest the mean arrival at all three corners at once. The timer then writes the constraints back as plain commands, with that register's clock pin as ``-reference_pin`` of every port delay. The library name that the writer puts into ``set_driving_cell`` is dropped, because it names the first corner's library, which a session at another corner does not hold. The rule fails when the written file holds anything but plain SDC (``scripts/views_check.py sdc-plain``): a command outside a fixed list of SDC commands, a Tcl variable, a bracketed command other than an object query, a ``source``, a path under ``/opt`` or a name of the helper.
+The project's constraints take their port budgets from the mean clock arrival through the sign-off command's SDC procedures, which the chip team does not have. ``flow/tsp_views_sdc.tcl`` therefore reads each mode's constraints on the final database with the three corners loaded as scenes, each on its own SPEF, so that the procedures pick the register nearest the mean arrival at all three corners at once. The timer then writes the constraints back as plain commands, with that register's clock pin as ``-reference_pin`` of every port delay. The library name that the writer puts into ``set_driving_cell`` is dropped, because it names the first corner's library, which a session at another corner does not hold. The rule fails when the written file holds anything but plain SDC (``scripts/views_check.py sdc-plain``): a command outside a fixed list of SDC commands, a Tcl variable, a bracketed command other than an object query, a ``source``, a path under ``/opt`` or a name of those procedures.
 
 Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -352,9 +352,9 @@ To see each check fail, run ``make views-check-bad``. It writes bad inputs from 
    * - ``met1_open.lef``
      - the met1 obstructions taken out
      - ``met1: GDS shapes (68/20) lie outside the LEF's obstructions and pins``
-   * - ``helper.sdc``
-     - the ``source`` of the helper and a call of ``at_mean_arrival`` put back
-     - ``names the sign-off command's helper or a machine path``
+   * - ``procedures.sdc``
+     - the ``source`` of the procedures and a call of ``at_mean_arrival`` put back
+     - ``names the sign-off command's SDC procedures or a machine path``
    * - ``missing_port.sdc``
      - one input delay on a port ``stub_missing``
      - ``[WARNING STA-0366] port 'stub_missing' not found``
@@ -431,7 +431,7 @@ To see the bench fail, each of the four changes was also made by hand in a copy 
 Results
 -------
 
-A run of ``make ci`` from a fresh clone of commit ``b608842``, with no ``build`` folder and an empty ``HOME``, took 27 minutes with 4 threads. All 26 steps passed. An earlier run at ``df60e38``, beside a whole sign-off run of the top, took 28 minutes.
+A run of ``make ci`` from a fresh clone of commit ``7018c3b``, with no ``build`` folder and an empty ``HOME``, took 27 minutes with 4 threads, beside the clean ``make signoff`` of the same commit (``runs/signoff_clean.rst``). All 28 steps passed. The earlier run at ``b608842`` had 26 steps and also took 27 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -440,44 +440,44 @@ A run of ``make ci`` from a fresh clone of commit ``b608842``, with no ``build``
      - Time (s)
      - Result
    * - ``quarter-function``
-     - 435
+     - 346
      - ``SIGNOFF PARTIAL``, lock, design, bench, coverage and mutants passed
    * - ``tsp-function``
-     - 605
+     - 549
      - ``SIGNOFF PARTIAL``, lock, design, bench, coverage and mutants passed
    * - ``quarter-flow``
-     - 77
+     - 90
      - routed, GDS and views, checks passed
    * - ``quarter-early``
-     - 14
+     - 17
      - ``SIGNOFF PARTIAL``
    * - ``tsp-synthesis`` to ``check-tsp``
-     - 38
+     - 42
      - passed
    * - ``early-tsp``
-     - 38
+     - 53
      - ``SIGNOFF PARTIAL``
    * - ``htree-tsp`` to ``gds-tsp``
-     - 162
+     - 173
      - routed and streamed, no negative slack, limit, overflow, router violation, misplaced macro or open supply pin
    * - ``flat-timing``
-     - 22
+     - 23
      - four runs passed
    * - ``quarter-ir``
-     - 214
-     - ``SIGNOFF PARTIAL``, ir passed
+     - 200
+     - ``SIGNOFF PARTIAL``, power and ir passed
    * - ``targets``
-     - 20
-     - 32 targets passed
+     - 18
+     - 33 targets passed
    * - ``quarter-equivalence``, ``tsp-equivalence``
-     - 14
+     - 13
      - equivalent
    * - ``mutant-proof``
-     - ``make miter-mutant-decode-step``
-     - the ``decode_step`` mutant is proved equivalent (section Equivalent mutants)
+     - 25
+     - equivalent
    * - ``views``
-     - ``make views-tsp views-check views-check-bad``
-     - the hand-off views are built, every read-back passes, and every read-back fails on its bad input (section Hand-off views)
+     - 81
+     - views built, read-back passed, every read-back failed on its bad input
    * - ``quarter-scan``, ``tsp-scan``
      - 4
      - 10 and 56 chains passed
@@ -485,7 +485,7 @@ A run of ``make ci`` from a fresh clone of commit ``b608842``, with no ``build``
      - 0
      - passed
 
-The two function runs take 17 of the 27 minutes, most of it in the mutants. The testbench now builds in about 100 s, where one coroutine of 624,000 lines had kept the C++ compiler busy for over two hours, so the sign-off command's patience no longer ran out on coverage.
+The two function runs take 15 of the 27 minutes, most of it in the mutants.
 
 Not checked yet
 ---------------

@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - In scan shift a 0 in a reset synchronizer's stage asserts the synchronized reset and clears every flop behind it, so chains lose their patterns.
      - high
      - Only the synchronizer flops have an asynchronous reset. All other logic resets synchronously, and the synchronizer's output is held inactive while ``scan_en`` is 1.
-     - scan shift simulation through every chain of the routed top with its four partitions (issue of the first full pass, not run yet)
+     - scan shift simulation through every chain of the routed top with its four partitions (found in the first full pass, not run yet)
    * - R4
      - A register write to a road-map word meets the lookup of the same word on the other port. The macro guarantees neither word, so a vote can carry arbitrary offsets.
      - medium

@@ -89,7 +89,7 @@ views-check-bad: views-tsp
 	$(VIEWS_BAD_MAKE) --kind lef-keepout-closed --input $(VIEWS_LEF) --output $(VIEWS_BAD_DIR)/keepout_closed.lef; \
 	$(VIEWS_BAD_MAKE) --kind lef-met5-closed --input $(VIEWS_LEF) --output $(VIEWS_BAD_DIR)/met5_closed.lef; \
 	$(VIEWS_BAD_MAKE) --kind lef-obstruction-dropped --name met1 --input $(VIEWS_LEF) --output $(VIEWS_BAD_DIR)/met1_open.lef; \
-	$(VIEWS_BAD_MAKE) --kind sdc-helper --input $(TSP_VIEWS_DIR)/tsp_func.sdc --output $(VIEWS_BAD_DIR)/helper.sdc; \
+	$(VIEWS_BAD_MAKE) --kind sdc-procedures --input $(TSP_VIEWS_DIR)/tsp_func.sdc --output $(VIEWS_BAD_DIR)/procedures.sdc; \
 	$(VIEWS_BAD_MAKE) --kind sdc-missing-port --name stub_missing --input $(TSP_VIEWS_DIR)/tsp_func.sdc \
 	    --output $(VIEWS_BAD_DIR)/missing_port.sdc; \
 	$(VIEWS_BAD_MAKE) --kind sdc-library --name sky130_fd_sc_hd__$(SLOW_CORNER) --input $(TSP_VIEWS_DIR)/tsp_func.sdc \
@@ -104,8 +104,8 @@ views-check-bad: views-tsp
 	    --gds $(VIEWS_GDS) $(VIEWS_KEEPOUT) || failed=1;,FAIL met5: no free way) \
 	$(call views_must_fail,met1_open,$(VIEWS_PYTHON) scripts/views_check.py lef-gds --lef $(VIEWS_BAD_DIR)/met1_open.lef \
 	    --gds $(VIEWS_GDS) $(VIEWS_KEEPOUT) || failed=1;,FAIL met1: GDS shapes .* lie outside) \
-	$(call views_must_fail,helper,$(VIEWS_PYTHON) scripts/views_check.py sdc-plain $(VIEWS_BAD_DIR)/helper.sdc || failed=1;,\
-	    FAIL names the sign-off command.s helper) \
+	$(call views_must_fail,procedures,$(VIEWS_PYTHON) scripts/views_check.py sdc-plain $(VIEWS_BAD_DIR)/procedures.sdc || failed=1;,\
+	    FAIL names the sign-off command.s SDC procedures) \
 	$(call views_must_fail,missing_port,$(call views_sdc_read,func,$(SLOW_CORNER),$(VIEWS_BAD_DIR)/missing_port.sdc,\
 	    $(VIEWS_BAD_DIR)),FAIL .*stub_missing.*not found) \
 	$(call views_must_fail,library,$(call views_sdc_read,func,$(FAST_CORNER),$(VIEWS_BAD_DIR)/library.sdc,$(VIEWS_BAD_DIR)),\

@@ -40,7 +40,7 @@ SDC_QUERIES = {
     "get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "get_lib_pins", "list",
     "all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design",
 }
-# Words of the sign-off command's helper and of this machine's paths
+# Words of the sign-off command's SDC procedures and of this machine's paths
 SDC_FORBIDDEN = re.compile(r"/opt/|\bsource\b|at_mean_arrival|mean_clock_arrival|clock_arrival|signoff")
 
 # Warnings that the timer may give, one regular expression a line, with comments
@@ -444,7 +444,7 @@ def check_sdc_plain(args):
         if command not in SDC_COMMANDS:
             failures.append(f"not a plain SDC command: {statement[:120]}")
         if SDC_FORBIDDEN.search(statement):
-            failures.append(f"names the sign-off command's helper or a machine path: {statement[:120]}")
+            failures.append(f"names the sign-off command's SDC procedures or a machine path: {statement[:120]}")
         if "$" in bare:
             failures.append(f"uses a Tcl variable: {statement[:120]}")
         for query in re.findall(r"\[\s*([^\s\[\]]+)", bare):
@@ -587,8 +587,8 @@ def make_bad(args):
         if count != 1:
             raise CheckError(f"{source}: no obstruction on {args.name}")
         text = text[:start] + obstructions
-    elif args.kind == "sdc-helper":
-        # Put back the helper of the project's constraints
+    elif args.kind == "sdc-procedures":
+        # Put back the SDC procedures of the project's constraints
         text = "source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]\n" + text
     elif args.kind == "sdc-missing-port":
         # Name a port that the design does not have
