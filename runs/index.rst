@@ -156,3 +156,23 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      -
      - 212,929 (partition)
      - ``../doc/partition_budgets.rst``, Budgets at the final layout (not adopted)
+   * - Whole sign-off of both levels with ``--record``, power on the sustained traffic
+     - partition, top
+     - GDS, whole sign-off
+     - +0.442, +0.479
+     - 0
+     - +0.086, +0.097
+     - 0
+     - 0
+     - 212,116, 454,674
+     - ``signoff.csv``
+   * - Clean ``make signoff`` of commit ``7018c3b``, release 1.0
+     - partition, top
+     - GDS, whole sign-off, project checks, views
+     - +0.442, +0.479 (+0.354 flat)
+     - 0
+     - +0.086, +0.097 (+0.082 flat)
+     - 0
+     - 0
+     - 212,116, 454,674
+     - ``signoff_clean.rst``, ``excerpts/signoff_clean.txt``, ``margins.rst``

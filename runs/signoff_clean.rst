@@ -1,0 +1,92 @@
+Clean sign-off of both levels
+=============================
+
+This is the run behind release 1.0. It was made from a fresh clone of commit ``7018c3b``, with ``build`` an empty link to a folder under ``/var/cache`` and the locked limits beside the clone, by one command::
+
+    make signoff THREADS=8
+
+It started at 03:22 UTC and finished at 03:56 UTC on 2026-12-24, after 33 minutes, with exit 0. It rebuilt both levels from the RTL to GDS with the partition's views and the top's hand-off views, ran the whole sign-off of ``tsp_quarter`` and then of ``tsp`` in both modes, without ``--record``, so that the record check compared each level's figures with ``runs/signoff.csv``, and then ran every project check. ``runs/excerpts/signoff_clean.txt`` holds every check line of both sign-off runs and the project checks' results, written by ``scripts/excerpts.sh``.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS tsp_quarter: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsp_quarter``
+     - ``tsp``
+   * - Setup slack, worst of both modes and three corners (ns)
+     - +0.442
+     - +0.479
+   * - Hold slack (ns)
+     - +0.086
+     - +0.097
+   * - Die area (um2)
+     - 319,375
+     - 5,856,400
+   * - Placed cells, diodes included (sign-off's ``placed_cells``)
+     - 24,100
+     - 44,578
+   * - Power on the sustained workload (mW)
+     - 11.277
+     - 206.959
+   * - Static drop, sign-off's own (%)
+     - 0.018
+     - 0.373
+   * - Lines and branches covered (%)
+     - 100.0, 100.0
+     - 99.7, 98.8
+   * - Mutants caught, all and control (%)
+     - 100.0, 100.0 with the partition's own bench, 96.7 and 85.0 by the top's bench alone
+     - 100.0, 95.0
+
+The partition's figures include its ``[[extra_bench]]``, ``tb/quarter_tb.sv``, which the sign-off command counts except at a release. The top's one survivor, ``tsp_config.sv`` line 275, is proved equivalent by ``make miter-mutant-decode-step`` (``doc/checks.rst``, Equivalent mutants).
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-quarter``, ``check-tsp``
+     - floorplan and scan checks, 18 and 13 passed
+   * - ``flat-timing``
+     - four runs passed: +0.354 ns setup at ``ss_100C_1v60``, +0.082 ns hold at ``ff_n40C_1v95`` (shift), 18,974 flops, insertion 5.495 ns, skew 0.244 ns (``runs/excerpts/flat_timing.txt``)
+   * - ``flat-timing-quarter``
+     - four runs passed
+   * - ``targets``
+     - 33 passed, 0 failed, among them the summed drop of 0.283% on VDD and 0.274% on VSS
+   * - ``views-check``, ``views-check-bad``
+     - passed, and every read-back failed on its bad input
+   * - ``equiv-final-quarter``, ``equiv-final-top``
+     - both routed netlists proved equal to the RTL (exit 0)
+   * - ``miter-mutant-decode-step``
+     - equivalent
+   * - ``scan-quarter-sim``, ``scan-top-sim``
+     - 10 and 56 chains shifted their patterns
+   * - ``xcheck``
+     - passed
+
+The four tap arrivals and every ghost path's slack at both corners, from the signed-off layout, are in ``runs/excerpts/htree.txt``. The margins of each class of path are in ``runs/margins.rst``.
+
+Release runs
+------------
+
+``signoff run signoff/tsp_quarter.toml --release`` and ``signoff run signoff/tsp.toml --release`` were run on the clean run's build, in the same clone, after it ended. Both passed, with every release bar met, so release 1.0 is commit ``7018c3b``::
+
+    SIGNOFF PASS tsp_quarter: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults
+
+At a release the partition's mutants and coverage count the design's own bench alone, which caught 96.7% of all mutants and 85.0% of the control mutants, against bars of 26 of 30 and 14 of 20.
+
+An earlier clean run, of commit ``c43219c``, passed both sign-off runs and every check but failed its make on the congestion picture, which a top without overflow had no report for. That is fixed in ``flow/tsp_congestion.tcl``. Its levels had no ``../shared/lock`` beside them, so the lock check was not applicable there.
+
+CI was run from another fresh clone of the same commit with an empty ``HOME``: 28 steps passed in 27 minutes.
