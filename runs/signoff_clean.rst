@@ -87,6 +87,6 @@ Release runs
 
 At a release the partition's mutants and coverage count the design's own bench alone, which caught 96.7% of all mutants and 85.0% of the control mutants, against bars of 26 of 30 and 14 of 20.
 
-An earlier clean run, of commit ``c43219c``, passed both sign-off runs and every check but failed its make on the congestion picture, which a top without overflow had no report for. That is fixed in ``flow/tsp_congestion.tcl``. Its levels had no ``../shared/lock`` beside them, so the lock check was not applicable there.
+An earlier clean run, of commit ``c43219c``, passed both sign-off runs and every check but failed its make on the congestion picture, which a top without overflow had no report for. That is fixed in ``flow/tsp_congestion.tcl``. Its clone had no copy of the locked limits beside it, so the lock check was not applicable there.
 
 CI was run from another fresh clone of the same commit with an empty ``HOME``: 28 steps passed in 27 minutes.
