@@ -135,7 +135,7 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 0
      - 212,116, 454,674
-     - ``signoff_clean.rst`` (both levels passed; the make failed on the congestion picture of a top without overflow)
+     - ``signoff_clean.rst``, ``closure_findings.rst`` (both levels passed; the make failed on the congestion picture of a top without overflow)
    * - Power of each partition copy on the sustained traffic
      - partition, top
      - sign-off power and drop
@@ -155,7 +155,7 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 1 edge (top)
      -
      - 212,929 (partition)
-     - ``../doc/partition_budgets.rst``, Budgets at the final layout (not adopted)
+     - ``closure_findings.rst`` (not adopted)
    * - Whole sign-off of both levels with ``--record``, power on the sustained traffic
      - partition, top
      - GDS, whole sign-off
@@ -176,3 +176,43 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 212,116, 454,674
      - ``signoff_clean.rst``, ``excerpts/signoff_clean.txt``, ``margins.rst``
+   * - Flat timing with port budgets, first run
+     - top with partitions
+     - flat timing
+     - +0.354
+     - 0
+     - +0.082
+     -
+     -
+     -
+     - ``closure_findings.rst`` (failed on six port groups over budget; made a report)
+   * - Targets after the class figures were added
+     - both
+     - targets
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure_findings.rst`` (failed on an unparsed summary line; fixed)
+   * - First read-back of the hand-off views
+     - top
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure_findings.rst`` (model comparison failed at 20 ps in OpenSTA; layout tool's timer adopted)
+   * - Release runs, ``signoff run --release``, on the clean build of ``7018c3b``
+     - partition, top
+     - whole sign-off, release bars
+     - +0.442, +0.479
+     - 0
+     - +0.086, +0.097
+     - 0
+     - 0
+     - 212,116, 454,674
+     - ``signoff_clean.rst``, Release runs
