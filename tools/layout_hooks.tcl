@@ -35,3 +35,15 @@ proc repair_routed_limits {rules_file} {
 proc mend_route_markers {} {
     return [finish_route]
 }
+
+# Keep nets to the routing layers up to a given one, in global and detailed routing
+proc keep_nets_below {nets top_layer} {
+    set_net_routing -layers met1-$top_layer [lmap net $nets {$net getName}]
+}
+
+# Repair limits and hold on extracted wires, routing and extracting each round again
+# Late nets are not moved to other layers, so that the layers that an ECO keeps stay as they are.
+proc repair_routed_keep_layers {rules_file hold_margin rounds} {
+    repair_routed_timing -rounds $rounds -skip_layers -hold_margin $hold_margin -design_args [repair_design_options] \
+        -extract_args [list -ext_model_file $rules_file]
+}
