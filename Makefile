@@ -260,18 +260,22 @@ clean-synth:
 
 # Top level
 include flow/tsp.mk
+include flow/tsp_counters.mk
 
-# Whole sign-off of both levels from the sources, with the project's own checks
+# Whole sign-off of both levels and of the ECO from the sources, with the project's own checks
 # Every step runs, and the target fails at the end if any of them failed. The
 # sign-off command empties its output folder, so its log is kept beside it.
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets views-check views-check-bad \
-                 equiv-final-quarter equiv-final-top miter-mutant-decode-step scan-quarter-sim scan-top-sim xcheck
+                 equiv-final-quarter equiv-final-top miter-mutant-decode-step scan-quarter-sim scan-top-sim xcheck \
+                 check-eco flat-timing-eco targets-eco views-check-eco equiv-final-eco scan-eco-sim xcheck-eco \
+                 wrap-eco-sim wrap-eco-sim-bad
 
 signoff:
 	@status=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/checks.txt; \
 	$(MAKE) flow-quarter views-quarter flow-tsp views-tsp THREADS=$(THREADS) || status=1; \
-	for level in tsp_quarter tsp; do \
+	$(MAKE) eco-tsp views-eco THREADS=$(THREADS) || status=1; \
+	for level in tsp_quarter tsp tsp_counters; do \
 	    { signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level 2>&1; echo "exit $$?"; } \
 	        | tee $(SIGNOFF_DIR)/$$level.log; \
 	    grep -qx "exit 0" $(SIGNOFF_DIR)/$$level.log || status=1; \
@@ -283,7 +287,7 @@ signoff:
 	        status=1; echo "signoff: $$check failed" >> $(SIGNOFF_DIR)/checks.txt; \
 	    fi; \
 	done; \
-	grep -h "^SIGNOFF" $(SIGNOFF_DIR)/tsp_quarter.log $(SIGNOFF_DIR)/tsp.log; \
+	grep -h "^SIGNOFF" $(SIGNOFF_DIR)/tsp_quarter.log $(SIGNOFF_DIR)/tsp.log $(SIGNOFF_DIR)/tsp_counters.log; \
 	cat $(SIGNOFF_DIR)/checks.txt; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; \
 	exit $$status
