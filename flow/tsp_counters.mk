@@ -91,6 +91,7 @@ define eco_route_pass
 	python3 flow/eco_special_def.py hold --def $1 --nets $2 --frozen $(ECO_DIR)/insert/met5_wires.txt.nets \
 	    --tech-lef $(TECH_LEF) --out $(@D)/scratch.def
 	$(call logged,$(@D)/scratch_$3.log,route-eco-scratch-$3,env $(tsp_ENV) STAGE_DIR=$(@D) SCRATCH_DEF=$(@D)/scratch.def \
+	    ECO_OLD_CELLS=$(ECO_DIR)/insert/old_cells.txt SCRATCH_LOG=$(@D)/scratch_$3.log \
 	    $(LAYOUT) flow/tsp_counters_scratch.tcl)
 	python3 flow/eco_special_def.py splice --def $1 --routed $(@D)/scratch_routed.def \
 	    --held $(@D)/scratch.def.held --out $(@D)/spliced.def
@@ -161,7 +162,7 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds_merge.py $(QUARTER_FINAL).gds
 gds-eco: $(ECO_FINAL).gds
 
 # The ECO stage: release 1.0's database with the layer counters, routed, timed and streamed
-eco-tsp: final-eco gds-eco
+eco-tsp: gds-eco final-eco
 
 .PHONY: route-eco final-eco gds-eco eco-tsp
 
@@ -191,7 +192,7 @@ xcheck-eco: $(ECO_DIR)/rtl/tsp.sv
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_DIR)/rtl CHECKS=$(ECO_CHECKS)
 
 # Flat timing of the ECO top with the four partitions
-flat-timing-eco: final-eco
+flat-timing-eco: $(foreach run,$(TSP_ROUTED_TIMING),$(ECO_DIR)/final/$(run).summary)
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_TOP_SPEF_PREFIX=$(ECO_DIR)/final/tsp_ \
 	    FLAT_TIMING_DIR=$(ECO_CHECKS)/flat_timing
 
@@ -206,7 +207,7 @@ targets-eco: ir-eco flat-timing-eco
 	    TARGETS_DIR=$(ECO_CHECKS)/targets
 
 # Hand-off views of release 1.1, built from the ECO database as those of release 1.0
-views-eco: final-eco gds-eco
+views-eco: $(foreach run,$(TSP_ROUTED_TIMING),$(ECO_DIR)/final/$(run).summary) $(ECO_FINAL).gds
 	$(MAKE) $(ECO_OLD) TSP=$(ECO_DIR) $(ECO_VIEWS)
 	@ls $(ECO_DIR)/views
 

@@ -76,24 +76,15 @@ if {$repair} {
         set_mode $mode
         unset_case_analysis [all_inputs]
     }
-    repair_design -slew_margin [setting ECO_SLEW_MARGIN 50] -cap_margin [setting ECO_CAP_MARGIN 30] {*}[repair_design_options]
+    repair_design -slew_margin [setting ECO_SLEW_MARGIN 20] -cap_margin [setting ECO_CAP_MARGIN 10] {*}[repair_design_options]
     read_mode_constraints
     repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0.05]
     lassign [new_cells $before] repair_count repair_area
 
-    # Legalize the repair's cells away from the lower wires of the nets on met5
-    set wire_blockages {}
-    set file [open $insert_dir/met5_wires.txt]
-    foreach line [split [string trim [read $file]] \n] {
-        lassign $line x1 y1 x2 y2
-        lappend wire_blockages [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$x1 - 0.2}]] \
-            [ord::microns_to_dbu [expr {$y1 - 0.2}]] [ord::microns_to_dbu [expr {$x2 + 0.2}]] [ord::microns_to_dbu [expr {$y2 + 0.2}]]]
-    }
-    close $file
+    # Legalize the repair's cells
+    # A cell that comes to lie under the lower wires of a net on met5 is moved by the routing
+    # session, where its pins cannot be reached.
     detailed_placement
-    foreach blockage $wire_blockages {
-        odb::dbBlockage_destroy $blockage
-    }
     foreach {inst status} $held {
         $inst setPlacementStatus $status
     }

@@ -85,6 +85,27 @@ step tools make tools-present
 step quarter-function signoff_function signoff/tsp_quarter.toml "$log_dir/quarter_function" quarter-function
 step tsp-function signoff_function signoff/tsp.toml "$log_dir/tsp_function" tsp-function
 
+# Function of release 1.1 on the patched copy, in the background beside the flow
+# Its mutants take about as long as the partition's flow, so it runs on its own threads and is
+# collected at the end.
+step eco-sources make eco-sources
+eco_log="$log_dir/eco_function_background.log"
+( status=0
+  signoff run signoff/tsp_counters.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+      --out "$log_dir/eco_function" > "$eco_log" 2>&1 || status=$?
+  echo "exit $status" >> "$eco_log" ) &
+eco_pid=$!
+
+# Collect the background run, passing only on a clean exit with a pass, a partial or an open verdict
+eco_function() {
+    while kill -0 "$1" 2>/dev/null; do
+        sleep 10
+    done
+    cat "$2"
+    grep -qx "exit 0" "$2" && grep -E "^SIGNOFF " "$2" | tail -n 1 | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
+}
+export -f eco_function
+
 # Partition to GDS, its checks and early sign-off
 step quarter-flow make flow-quarter views-quarter check-quarter THREADS="$threads"
 step quarter-early make early-quarter
@@ -115,5 +136,8 @@ step views make views-tsp views-check views-check-bad THREADS="$threads"
 step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threads"
 step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
 step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
+step eco-function eco_function "$eco_pid" "$eco_log"
+step eco-wrap make wrap-eco-sim wrap-eco-sim-bad THREADS="$threads"
+step eco-xcheck make xcheck-eco THREADS="$threads"
 
 finish 0
