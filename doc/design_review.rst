@@ -122,3 +122,58 @@ The changes S1 to S4 were read by a reviewer who had no part in them, with only 
      - low
      - The note counts from the later of +25 and the earliest cycle.
      - ``test=random``: truncated records with few tracks
+
+Review of the release 1.1 ECO plan
+----------------------------------
+
+The plan of the release 1.1 ECO was reviewed in the same way before the change was made. Its first version added a layer mask. The faults found in that version (E1 and E2) replaced the mask by the layer counters, and a second reading checked the counters. Bench runs of the patched bench are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A mask that only the top level applies stops track finding for most of its values. With layer 0 masked, no road can be confirmed, because the triplet confirmation needs a hit on each seed layer, and every record is empty although layers 1 to 7 are clean. With two layers masked, at most six layers remain against the majority of 7, so only a single layer of 3 to 7 could be masked.
+     - high (first version)
+     - The mask is dropped, because a useful one needs the partitions, which the ECO leaves as they are. Release 1.1 counts the stubs of each layer instead, which the top level can do alone and which shows a noisy or dead layer.
+     - not applicable to the counters (the mask was dropped)
+   * - E2
+     - A copy of the mask loaded in slot 0 changes at the edge that ends slot 0. The even layers of slot 0 then use the old mask and the later slots the new one, and the first event after a reset is unmasked in either case.
+     - high (first version)
+     - None needed for the counters. Their ordering rule is stated at the ports instead of at an internal cycle (E7).
+     - not applicable to the counters (the mask was dropped)
+   * - E3
+     - The met5 obstruction of the LEF is made from the block's own met5 shapes. The incremental route can move nearby wires, the clock trunks on met4 and met5 among them, so a chip that routes met5 by the LEF of release 1.0 can short to a moved wire, which only the chip's DRC and LVS would show.
+     - high
+     - The ECO keeps met5 and via4 exactly as they are, and the LEF written from the ECO database must equal the LEF of release 1.0.
+     - the ECO's sign-off ``frozen`` check (met5 and via4 kept) and the LEF comparison in the views' read-back (``make views-check-eco``)
+   * - E4
+     - The road maps' chip selects are macro inputs driven by the same logic as the changed registers. A copy of the changed registers' fan-in cones alone leaves them on the old logic, so equivalence fails at the macros. The new read mux also replaces gates that a sweep then removes, and every removed cell counts against the frozen placement.
+     - high
+     - The change is inserted as new cells in front of the changed D pins, and every cell that is removed is listed as an exception with its reason.
+     - the ECO's sign-off checks ``equiv``, ``rtl`` and ``frozen``
+   * - E5
+     - The bench of release 1.0 checks a fixed list of unmapped addresses that holds 0xF10. Counters at 0xF10 read without ``reg_error`` there, and that bench cannot run unchanged.
+     - high
+     - The counters are at 0xF20 to 0xF27, outside the list, and the patched reference model filters the bench's random unmapped addresses.
+     - the ECO's bench check, which runs every test of release 1.0
+   * - E6
+     - The read mux and the response register sit at the keep-out's north-west corner, 0.8 to 1.45 mm from the accept points in channels A and B. Counters at the accept points would send 256 bits to the mux, and the 128 of layers 0 to 3 would join about 180 wires on about 200 tracks in the column gap, where met5 is frozen.
+     - high
+     - Only eight registered accept bits cross, and the counters sit beside the response register.
+     - the ECO's global route and the flat timing of the ECO database
+   * - E7
+     - The rule for a read during traffic named the cycle in which the clk side takes the read data. That cycle cannot be seen at the ports and moves with the phase of the clocks, and one allowed implementation broke it.
+     - medium
+     - The rule is stated at the ports. Every stub presented before ``reg_req`` rises is counted, none presented after ``reg_ack`` rises is counted, and the order is free in between. The specification derives it from the steps of an access.
+     - ``test=counters``: reads during traffic against both bounds
+   * - E8
+     - Release 1.1 was said to behave exactly as release 1.0, but 0xF20 to 0xF27 ended with ``reg_error`` in release 1.0. The chains that take the new flip-flops are also longer, so scan patterns of release 1.0 no longer fit.
+     - low
+     - The interface document and the integration notes state both differences.
+     - the interface document (sections Register map and Scan), the integration notes, and the scan shift simulation of the ECO database

@@ -352,8 +352,16 @@ Register map
      - ``EVENTS``
      - read
      - number of records sent since ``rst_n``, 32 bits, wraps
+   * - 0xF20 to 0xF27
+     - ``LAYER_STUBS``
+     - read
+     - number of stubs of layer ``addr[2:0]`` that the block accepted since ``rst_n``, 32 bits, wraps
 
-A shift written outside -2 to +2 is stored as the nearest of -2 and +2 and reads back so. Bits that a table does not hold read 0 and are ignored on write. A write to ``ID`` or ``EVENTS`` is ignored without error. Every other address is unmapped. The tables (``ROAD_MAP``, ``SHIFT``, ``WINDOW``) have no reset value and keep their contents through both resets. ``STATUS`` and ``EVENTS`` are cleared by ``rst_n``.
+A shift written outside -2 to +2 is stored as the nearest of -2 and +2 and reads back so. Bits that a table does not hold read 0 and are ignored on write. A write to ``ID``, ``EVENTS`` or ``LAYER_STUBS`` is ignored without error. Every other address is unmapped. The tables (``ROAD_MAP``, ``SHIFT``, ``WINDOW``) have no reset value and keep their contents through both resets. ``STATUS`` and ``EVENTS`` are cleared by ``rst_n``.
+
+``LAYER_STUBS`` exists from release 1.1 on. Release 1.0 answered 0xF20 to 0xF27 with ``reg_error``, as unmapped addresses. Every other address and every port behaves as in release 1.0, cycle for cycle, except that the scan chains are longer (section Scan).
+
+A stub is counted when its valid bit is set in a slot of its layer's parity while an event runs. These are exactly the stubs that the event header counts and that the block stores for the stub words. A stub in a slot of the wrong parity, or one that comes while the block waits for its first strobe, is not counted. The counters are cleared by ``rst_n`` and keep their values through ``reg_rst_n``.
 
 Accesses that meet the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,6 +383,8 @@ Accesses that meet the pipeline
      - The flag stays set, because setting wins.
    * - Read of ``STATUS`` or ``EVENTS`` while the pipeline changes them
      - The value from before or after the change.
+   * - Read of ``LAYER_STUBS`` while stubs of its layer arrive
+     - Every stub presented at the pins before ``reg_req`` of the read rises is included, and no stub presented after ``reg_ack`` rises is included. The order is free for the stubs in between.
 
 Resets
 ------
@@ -389,13 +399,13 @@ Cycles after a release are counted in the clock of that reset. Cycle 0 is the cy
    * - Event
      - Effect
    * - ``rst_n`` low
-     - Within 3 ``clk`` cycles ``trk_valid`` is low, and it stays low until the first record of an event that starts after the reset. Events in progress are lost. ``STATUS`` and ``EVENTS`` are cleared, the event number restarts at 0, and the block waits for the next ``stub_strobe``. The tables keep their contents.
+     - Within 3 ``clk`` cycles ``trk_valid`` is low, and it stays low until the first record of an event that starts after the reset. Events in progress are lost. ``STATUS``, ``EVENTS`` and ``LAYER_STUBS`` are cleared, the event number restarts at 0, and the block waits for the next ``stub_strobe``. The tables keep their contents.
    * - ``rst_n`` low during a register access
      - The access ends either normally, with correct read data, or with ``reg_ack`` and ``reg_error`` high. An access that starts while the ``clk`` domain is in reset ends with ``reg_error`` high. A write that ends with an error may or may not have taken effect.
    * - ``rst_n`` released
      - Stubs and strobes at the pins up to cycle 3 after the release are ignored. The first ``stub_strobe`` in cycle 4 or later is slot 0 of the first event. A register access is answered with error until the ``clk`` domain's reset state has reached the ``reg_clk`` domain as ended, which takes at most 4 ``reg_clk`` cycles. Later accesses complete normally.
    * - ``reg_rst_n`` low
-     - Within 3 ``reg_clk`` cycles ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0, and they stay 0 while the domain is in reset. An access that is in progress is cut, and a write may or may not have taken effect. An acknowledge can still complete an access normally in the first cycles of the reset. The track-finding pipeline runs on without change.
+     - Within 3 ``reg_clk`` cycles ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0, and they stay 0 while the domain is in reset. An access that is in progress is cut, and a write may or may not have taken effect. An acknowledge can still complete an access normally in the first cycles of the reset. The track-finding pipeline runs on without change, and ``LAYER_STUBS`` keeps counting.
    * - ``reg_rst_n`` released
      - The port samples ``reg_req`` at every rising edge. The first sample that it acts on is the one taken at the end of cycle 4 after the release. If that sample is high, the request is answered with ``reg_ack`` and ``reg_error`` high and is not passed on. The port then waits for ``reg_req`` low. A request that rises in cycle 5 or later is served normally. You should therefore lower ``reg_req`` during the reset, repeat a write that was cut, and start the next access after cycle 4.
 
@@ -403,3 +413,5 @@ Scan
 ----
 
 In scan shift (``scan_en`` high, both resets high), every flip-flop of the block lies on one of 56 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 39 belong to the quarters (quarter q owns chains 10q to 10q+9) and chains 40 to 55 to the top level. Each chain holds at most 450 flip-flops, and no chain mixes ``clk`` and ``reg_clk``. The chain lengths of a build are reported by the flow.
+
+Release 1.1 puts its 265 new flip-flops on the top's 15 ``clk`` chains, which grow from 426 or 427 flip-flops to 443 to 445. Scan patterns of release 1.0 must therefore be generated again.

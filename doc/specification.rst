@@ -21,7 +21,7 @@ The design has two levels. The top level ``tsp`` holds the stub input stage, fou
      - ports, instances, output register
    * - ``tsp_input``
      - top
-     - input register, event counter, strobe and parity checks, coarse bin
+     - input register, event counter, strobe and parity checks, coarse bin, accept bits of the layer counters (release 1.1)
    * - ``tsp_vote``
      - top
      - road-map lookup on port 1 and vote register, for one pair
@@ -39,7 +39,7 @@ The design has two levels. The top level ``tsp`` holds the stub input stage, fou
      - record formatter on ``trk_data`` and ``trk_valid``
    * - ``tsp_config``
      - top
-     - clk side of the register port: decode, road-map port 0, window table, ``cfg_`` bus, status
+     - clk side of the register port: decode, road-map port 0, window table, ``cfg_`` bus, status, layer counters (release 1.1)
    * - ``tsp_reg_port``
      - top
      - reg_clk side of the register port and its handshake crossing
@@ -95,6 +95,8 @@ The sizes of the signed-off layouts are below, from the final stage's ``layout.t
      - 22.2% of the die's 5,856,400 um2, standard-cell area alone
 
 The requirements estimated about 102,000 placed cells. The layouts place 139,732, or 37% more. Synthesis gives 109,273 cells, and buffering, the clock trees, hold repair, tie cells and the port buffers add the rest.
+
+These figures are those of release 1.0. Release 1.1 adds cells to the top level by an ECO on the layout of release 1.0 and leaves the partitions as they are. The cells that the ECO adds are counted in ``runs/eco_layer_counters.rst``.
 
 Pipeline
 --------
@@ -313,6 +315,23 @@ Register port and crossings
 ``tsp_reg_port`` samples ``reg_req`` on ``reg_clk``. When it is armed and idle, it copies ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers and raises an internal request level. ``tsp_config`` takes that level through a ``bit_sync``, makes the access, holds the read data and the error bit, and raises an acknowledge level. ``tsp_reg_port`` takes that back through a ``bit_sync`` and drives ``reg_ack``, ``reg_rdata`` and ``reg_error``. An access takes four clk cycles after the request level is seen: the act, the road-map read, the read data taken, and the acknowledge. The window-table and shift-table read data pass a register on the way, because the window table's read mux is spread over the readout. The address is held from the start of the access, so those registers hold the addressed word by the last step. Both levels return to 0 in the same way, so each side changes its held data only while the other does not sample it. The held read data and error bit have no reset. A read that the clk side has finished when ``rst_n`` falls is therefore still taken correctly, although the reset clears the acknowledge level before the reg_clk side has seen the reset. ``tsp_reg_port`` takes ``reg_req`` straight from the pin, which saves a cycle of every access. Its logic leaves reset at the end of cycle 4 after ``reg_rst_n`` rises, so a request that is high then is seen at once and refused.
 
 Each side also passes its own reset state to the other through a ``bit_sync``. The state is taken from the last asynchronously cleared stage of the side's ``reset_sync``, which clears as soon as the reset asserts, so the other side learns of the reset before the logic behind it is cleared. While the clk side is in reset, ``tsp_reg_port`` ends a transfer in progress, or a new one, with an error. After its own reset, ``tsp_reg_port`` is armed only once it has seen ``reg_req`` low.
+
+Layer counters (release 1.1)
+----------------------------
+
+Release 1.1 adds the eight read-only counters ``LAYER_STUBS`` (interface document, section Register map). The change is kept as a patch of the frozen RTL (``eco/layer_counters/rtl.patch``) and is brought into the signed-off top-level layout of release 1.0 by an ECO. It adds 265 flip-flops and about 1,400 gates, all in the ``clk`` domain, so it makes no new crossing. Its flip-flops are scan flip-flops on the top's ``clk`` chains.
+
+``tsp_input`` registers one accept bit for each layer L, reset by ``rst_n``::
+
+    layer_accept[L] <= in_event & valid_q[L] & (odd_slot == L[0])
+
+This is the condition under which ``pair_valid`` takes the stub of layer L, so the bits mark exactly the stubs that the event's stub count includes and that are written to a hit buffer. ``tsp`` carries the eight wires to ``tsp_config``. There the eight 32-bit counters ``layer_stubs`` sit beside the response register, and each adds its layer's accept bit in every cycle. They wrap, no write reaches them, and only ``rst_n`` clears them. Because only the accept bits travel from the input stage to the register port, the counters stay local to the read mux.
+
+A stub at the pins in cycle n is in ``valid_q`` at n+1, in its accept bit at n+2 and in its counter at n+3.
+
+The decode sets ``is_stubs`` for 0xF20 to 0xF27 (``access_address[11:3]`` equal to 9'b1111_0010_0) and includes it in ``mapped``. ``read_stubs`` is registered in the decode step, like the other read selects. In the last step the selected counter, ``layer_stubs[access_address[2:0]]``, is ORed into the word that the response register takes. Every other source is zero when ``read_stubs`` is set. ``read_zero`` still clears the word of a write, so a write to a counter changes nothing and ends without error.
+
+The ordering rule of the interface document (section Accesses that meet the pipeline) follows from the steps of an access. ``tsp_reg_port`` raises the request level at a ``reg_clk`` edge at which it samples ``reg_req`` high, so never before ``reg_req`` rises. If the level rises in ``clk`` cycle c, the ``bit_sync`` shows it to ``tsp_config`` at c+2 at the earliest, the state goes from IDLE to BUSY at c+3, and the four steps (0 to 3) take the cycles c+3 to c+6. The response register takes the counter as it stands in step 3, the acknowledge step, which then holds at least every stub at the pins up to cycle c+3. Every stub presented before ``reg_req`` rose is therefore included. The acknowledge level rises at the same edge at which the response is taken, and ``reg_ack`` rises only after that level has passed the ``bit_sync`` on ``reg_clk``. The response register does not change until the last step of the next access, so a stub presented after ``reg_ack`` rises is not included. Between the two bounds the order depends on the phase of the clocks and is free.
 
 Resets and clocks
 -----------------
