@@ -1,7 +1,7 @@
 Release 1.1 ECO: layer counters
 ===============================
 
-The ECO stage (``make eco-tsp``, ``flow/tsp_counters.mk``) starts from the final top-level database of release 1.0 and inserts the logic of ``eco/layer_counters/insert.sv``, synthesized alone at 5.0 ns, in front of the response registers' D pins. Every cell of release 1.0 is held in place. The figures below are from the last run in the working build before the session ended. No clean ``make signoff`` of release 1.1 was completed, and ``signoff run signoff/tsp_counters.toml`` was run only with ``--only frozen,placement,goals`` and with ``--only lock,design,bench,coverage,mutants``.
+The ECO stage (``make eco-tsp``, ``flow/tsp_counters.mk``) starts from the final top-level database of release 1.0 and inserts the logic of ``eco/layer_counters/insert.sv``, synthesized alone at 5.0 ns, in front of the response registers' D pins. Every cell of release 1.0 is held in place. The figures below are from the last run in the working build at commit 0fbabbb, whose report lines are in ``runs/excerpts/eco_layer_counters.txt`` and whose layout is ``runs/eco_layer_counters.png``. No clean ``make signoff`` of release 1.1 was completed, and ``signoff run signoff/tsp_counters.toml`` was run only with ``--only frozen,placement,goals`` and with ``--only lock,design,bench,coverage,mutants``.
 
 Results
 -------
@@ -31,8 +31,12 @@ Results
      - 30 pins over, worst 1.99 ns (miss, listed in ``signoff/pending``)
    * - Incremental global route overflow by the response register
      - 152 gcell edges (the detailed router left 0 violations)
+   * - Clock skew over 19,239 clk flops, the new ones included
+     - 0.793 ns at ss_100C_1v60 against at most 0.8 (``make targets-eco``)
+   * - Summed static drop
+     - 0.290% VDD, 0.280% VSS
 
-Function: ``signoff run signoff/tsp_counters.toml --only lock,design,bench,coverage,mutants`` passed the bench with all 11 runs, coverage and mutants (29 of 30 and 19 of 20 caught). The survivor in the new logic, an adder bit of layer 7's counter stuck at 0, is caught by the wrap-around bench (``make wrap-eco-sim``), which fails on saturating counters (``make wrap-eco-sim-bad``). The scan shift simulation of all 56 chains, the four-state reset check, the floorplan and scan check, flat timing and the targets passed on the ECO database (``make scan-eco-sim xcheck-eco check-eco flat-timing-eco targets-eco``). The views' read-back with the LEF comparison and the routed equivalence were not completed.
+Function: ``signoff run signoff/tsp_counters.toml --only lock,design,bench,coverage,mutants`` passed the bench with all 11 runs, coverage and mutants (29 of 30 and 19 of 20 caught). The survivor in the new logic, an adder bit of layer 7's counter stuck at 0, is caught by the wrap-around bench (``make wrap-eco-sim``), which fails on saturating counters (``make wrap-eco-sim-bad``). The scan shift simulation of all 56 chains, the four-state reset check, the floorplan and scan check, flat timing and the targets passed on the ECO database, with the skew 7 ps inside its limit (``make scan-eco-sim xcheck-eco check-eco flat-timing-eco targets-eco``). The views' read-back with the LEF comparison and the routed equivalence were not completed.
 
 What failed and decided the flow
 --------------------------------

@@ -216,3 +216,33 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 212,116, 454,674
      - ``signoff_clean.rst``, Release runs
+   * - ECO, first insertion with a fence and in-database routing
+     - top, release 1.1
+     - routed
+     - -1.669
+     - -621
+     - +0.082
+     - 229
+     - 0
+     - -
+     - ``eco_layer_counters.rst``, What failed
+   * - ECO, own leaf buffers, in-database routing
+     - top, release 1.1
+     - final
+     - +0.354
+     - 0
+     - +0.046
+     - 229
+     - 0 (83 nets changed on met5)
+     - 469,581
+     - ``eco_layer_counters.rst``, What failed
+   * - ECO, changed nets routed with the met5 nets held, two routed repairs (commit 0fbabbb)
+     - top, release 1.1
+     - final
+     - +0.354
+     - 0
+     - +0.117
+     - 152
+     - 0 (30 slew misses)
+     - 471,839 (working build)
+     - ``eco_layer_counters.rst``
