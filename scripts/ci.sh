@@ -112,9 +112,11 @@ step quarter-early make early-quarter
 
 # Top level to GDS
 step tsp-synthesis make synth-top THREADS="$threads"
+# The release 1.0 top's own ECO stage is made by its database, since make eco-tsp also builds the
+# layer counters of release 1.1, which CI leaves to make signoff.
 for target in floorplan-tsp pdn-tsp place-tsp check-tsp early-tsp htree-tsp cts-tsp groute-tsp route-tsp \
-              eco-tsp final-tsp gds-tsp; do
-    step "$target" make "$target" THREADS="$threads"
+              build/tsp/eco/eco.odb final-tsp gds-tsp; do
+    step "$(basename "${target%.odb}")" make "$target" THREADS="$threads"
 done
 
 # Flat timing and targets across both levels
