@@ -365,20 +365,26 @@ foreach inst [lrange $new_flops 0 3] {
 # Release 1.0 has few flops in these rows of the channel, and no leaf buffer with room lies near
 # the counters: the nearest leaves sit by the response register, 100 to 500 um east, with 8 to 14
 # sinks each. The accept bits and read_stubs, which lie by such leaves, join the nearest leaf
-# buffer. The counters get leaf buffers of their own, one for each group of about 22 flops, placed
-# among them and driven from the net that feeds the nearest leaf buffer in the same channel, so
-# that they are siblings of the existing leaves and their wires cross no SRAM. Where that leaf lies
-# over 200 um away, repeaters every 200 um, the first beside it, drive the long wire, so that the
-# tree's own net stays short and the slew holds. No net of the tree takes more than four
-# of them, since each one delays the leaves beside it.
+# buffer. The counters get leaf buffers of their own, one for each group of about 44 flops, driven
+# from the net that feeds the nearest leaf buffer in the same channel, so that they are siblings of
+# the existing leaves and their wires cross no SRAM. Both that leaf and its net's driver lie in the
+# channel: a net of the tree that comes down through the column gap from the north would be routed
+# again round the crowded gap, and its slew would not hold. Within 600 um of its group, a leaf
+# buffer stands beside its sibling and drives the wire to its flops, so that the counters have as
+# many stages as their siblings' flops and the tree's own net gains only a pin; repeaters in
+# between made the counters the latest flops of the die, 0.8 ns after the rest. Farther away, the
+# leaf buffer sits among its flops and repeaters every 200 um, the first beside the sibling, drive
+# the long wire. No net of the tree takes more than twelve of them, since each one delays the
+# leaves beside it.
 set leaf_limit [setting ECO_LEAF_LOADS 2]
-set parent_limit [setting ECO_PARENT_LOADS 4]
+set parent_limit [setting ECO_PARENT_LOADS 12]
+set leaf_reach [setting ECO_LEAF_REACH 600.0]
 set repeat_distance [setting ECO_REPEAT_DISTANCE 200.0]
 set sibling_box [setting ECO_SIBLING_BOX "0 740 830 900"]
 set repeater_master [$db findMaster [setting ECO_REPEATER sky130_fd_sc_hd__clkbuf_16]]
 set parents {}
-set group_size [setting ECO_LEAF_GROUP 22]
-set clock_buffer_master [$db findMaster [setting ECO_LEAF_BUFFER sky130_fd_sc_hd__clkbuf_8]]
+set group_size [setting ECO_LEAF_GROUP 44]
+set clock_buffer_master [$db findMaster [setting ECO_LEAF_BUFFER sky130_fd_sc_hd__clkbuf_16]]
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]] || ![dict exists $old_nets [$net getName]]} continue
@@ -393,7 +399,13 @@ foreach net [$block getNets] {
     if {[dict exists $met5_nets [$net getName]] || [dict exists $met5_nets [$parent getName]]} continue
     set sink [lindex [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
     if {$sink eq "" || [scan_clock_source $sink] ne "clk"} continue
-    dict set leaves [$net getName] [list 0 [inst_centre $driver] [[$driver findITerm A] getNet]]
+    set parent_point {}
+    foreach pin [$parent getITerms] {
+        if {[$pin isOutputSignal]} {
+            set parent_point [inst_centre [$pin getInst]]
+        }
+    }
+    dict set leaves [$net getName] [list 0 [inst_centre $driver] $parent $parent_point]
 }
 puts "insert: [dict size $leaves] leaf nets of clk"
 
@@ -402,12 +414,15 @@ proc nearest_leaf {x y limit {parent_limit 0} {box {}}} {
     set best ""
     set best_distance 1e9
     dict for {name value} $::leaves {
-        lassign $value added point parent
+        lassign $value added point parent parent_point
         if {$added >= $limit} continue
         if {$box ne ""} {
+            # The leaf and the buffer that drives its net both lie in the box
             lassign $box x0 y0 x1 y1
             lassign $point px py
             if {$px < $x0 || $px > $x1 || $py < $y0 || $py > $y1} continue
+            lassign $parent_point px py
+            if {$px eq "" || $px < $x0 || $px > $x1 || $py < $y0 || $py > $y1} continue
         }
         if {$parent_limit > 0 && [dict exists $::parents [$parent getName]]
             && [dict get $::parents [$parent getName]] >= $parent_limit} continue
@@ -463,11 +478,17 @@ for {set start 0} {$start < [llength $counter_flops]} {incr start $group_size} {
     lappend clock_buffers $buffer
     lassign [nearest_leaf $x $y 1000 $parent_limit $sibling_box] sibling distance
     lassign [lindex [dict get $leaves $sibling] 1] sibling_x sibling_y
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
     set parent [lindex [dict get $leaves $sibling] 2]
     dict incr parents [$parent getName]
-    set stages [expr {int(ceil($distance / $repeat_distance)) - 1}]
+    if {$distance <= $leaf_reach} {
+        # Near enough: the leaf buffer stands beside its sibling and drives the wire to its flops
+        set stages 0
+        $buffer setLocation [ord::microns_to_dbu [expr {$sibling_x + 3.0}]] [ord::microns_to_dbu $sibling_y]
+    } else {
+        set stages [expr {int(ceil($distance / $repeat_distance)) - 1}]
+        $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    }
+    $buffer setPlacementStatus PLACED
     for {set stage 0} {$stage < $stages} {incr stage} {
         set share [expr {double($stage) / $stages}]
         set repeater [odb::dbInst_create $block $repeater_master eco_clock_repeater_[llength $clock_buffers]_$stage]
@@ -498,6 +519,59 @@ set file [open $results_dir/clock.txt w]
 puts $file [join $leaf_report \n]
 close $file
 puts "insert: [llength $clock_buffers] leaf buffers for the counters, the rest on [llength [lsearch -all $leaf_report *clknet*]] leaves"
+
+# The way round hit buffer 2
+# The column gap between the road maps and the hit buffers has no vertical track left beside hit
+# buffer 2, where it meets the channel of the response register: in the routed top of release 1.0
+# the wires of the SRAMs' pins fill it. A new net from that channel to the logic east of the hit
+# buffers is led south through the gap and east through the channel between hit buffers 0 and 2,
+# by repeaters at three waypoints, so that the repairs size it by the wire that the router can build
+# there. Without them the router took such nets round hit buffer 2 from the north and the east,
+# 2.5 mm for 0.2 mm, past the repair buffers that were placed on the straight line.
+proc macro_box {name} {
+    set box [[$::block findInst $name] getBBox]
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+lassign [macro_box u_road_map0.u_macro] - - gap_x0 -
+lassign [macro_box u_hit_buffer2.u_macro] gap_x1 channel_y1 hb2_x1 hb2_y1
+lassign [macro_box u_hit_buffer0.u_macro] - - - channel_y0
+set corridor_y [expr {($channel_y0 + $channel_y1) / 2.0}]
+set corridor_points [list [list [expr {($gap_x0 + $gap_x1) / 2.0}] [expr {$channel_y1 + 80.0}] gap] \
+                          [list [expr {($gap_x1 + $hb2_x1) / 2.0}] $corridor_y channel] \
+                          [list [expr {$hb2_x1 + 25.0}] $corridor_y east]]
+set corridor_north [list [expr {$hb2_x1 + 25.0}] [expr {$hb2_y1 + 15.0}] north]
+
+# Return the side of hit buffer 2 that a point lies on: the channel and gap west of it, the logic
+# east of it, or elsewhere
+proc side {x y} {
+    if {$x < $::gap_x1 && $y > $::channel_y0 && $y < $::hb2_y1} { return west }
+    if {$x >= $::hb2_x1} { return east }
+    if {$x >= $::gap_x0 && $y >= $::hb2_y1} { return north }
+    return other
+}
+
+# Return the length of the wire between two points, by the corridor where it leads
+proc wire_length {x0 y0 x1 y1} {
+    set sides [lsort [list [side $x0 $y0] [side $x1 $y1]]]
+    if {$sides ni {{east west} {north west}}} {
+        return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    if {[side $x0 $y0] ne "west"} {
+        lassign [list $x0 $y0 $x1 $y1] x1 y1 x0 y0
+    }
+    set length 0.0
+    set points $::corridor_points
+    if {$sides eq {north west}} {
+        lappend points $::corridor_north
+    }
+    foreach point $points {
+        lassign $point px py -
+        set length [expr {$length + abs($px - $x0) + abs($py - $y0)}]
+        lassign $point x0 y0
+    }
+    return [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
 
 # Stitch the new flip-flops into the chains of clk
 # The new flops are cut into one run for each chain, and each run goes into a chain of its own,
@@ -601,7 +675,7 @@ foreach run $runs {
         for {set position 0} {$position < [llength $flops] - 1} {incr position} {
             lassign [inst_centre [lindex $flops $position]] px py
             lassign [inst_centre [lindex $flops [expr {$position + 1}]]] sx sy
-            set cost [expr {abs($px - $first_x) + abs($py - $first_y) + abs($sx - $last_x) + abs($sy - $last_y)}]
+            set cost [expr {[wire_length $px $py $first_x $first_y] + [wire_length $sx $sy $last_x $last_y]}]
             if {$cost >= $best_cost} continue
             set feed [[[lindex $flops [expr {$position + 1}]] findITerm SCD] getNet]
             if {[dict exists $met5_nets [$feed getName]]} continue
@@ -674,6 +748,99 @@ foreach line [lrange $chain_lines 1 end] {
 }
 close $file
 puts "insert: wire added by each splice, in um with penalties [join $link_costs { }]"
+
+# Lead the new nets between the channel and the east through the corridor
+# Each net whose driver and loads lie on the two sides gets a repeater at each waypoint, in the
+# order from the driver, and its loads on the far side move to the last one. The repeaters of
+# different nets are spread along each waypoint's stretch, so that their pins do not crowd.
+set corridor_master [$db findMaster [setting ECO_CORRIDOR_BUFFER sky130_fd_sc_hd__buf_6]]
+set corridor_slack [setting ECO_CORRIDOR_SLACK 2.0]
+set corridor_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $old_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    set driver_side [side {*}[inst_centre [$driver getInst]]]
+    if {$driver_side ni {west east north}} continue
+    # Between the channel and the north of hit buffer 2 the way round is 1.5 mm longer than the
+    # way through the gap, so only nets with slack to spare take it; the gap holds about nine new
+    # nets beside the wires of release 1.0.
+    # A driver whose name the timer cannot match counts as having no slack to spare
+    if {[catch {get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max} slack]} {
+        set slack 0.0
+    }
+    set far {}
+    foreach load $loads {
+        set load_side [side {*}[inst_centre [$load getInst]]]
+        set sides [lsort [list $driver_side $load_side]]
+        if {$sides eq {east west} || ($sides eq {north west} && $slack > $corridor_slack)} {
+            lappend far $load
+        }
+    }
+    if {[llength $far] > 0} {
+        lappend corridor_nets [list $net $driver_side [side {*}[inst_centre [[lindex $far 0] getInst]]] $far]
+    }
+}
+set corridor_count [llength $corridor_nets]
+set corridor_cells 0
+set corridor_repeaters {}
+set index 0
+foreach entry $corridor_nets {
+    lassign $entry net driver_side load_side far
+    set points $corridor_points
+    if {"north" in [list $driver_side $load_side]} {
+        lappend points $corridor_north
+    }
+    if {$driver_side ne "west"} {
+        set points [lreverse $points]
+    }
+    set spread [expr {$corridor_count > 1 ? double($index) / ($corridor_count - 1) - 0.5 : 0.0}]
+    set current $net
+    set stage 0
+    foreach point $points {
+        lassign $point x y waypoint
+        # The gap's waypoint spreads along the gap, the channel's along the channel, the last one
+        # along the east end of the channel
+        switch $waypoint {
+            gap { set y [expr {$y + 100.0 * $spread}] }
+            channel { set x [expr {$x + 300.0 * $spread}] }
+            east { set y [expr {$y + 60.0 * $spread}] }
+            north { set x [expr {$x + 20.0 * $spread}] }
+        }
+        set repeater [odb::dbInst_create $block $corridor_master eco_corridor_${index}_$stage]
+        lappend new_cells $repeater
+        incr corridor_cells
+        $repeater setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $repeater setPlacementStatus PLACED
+        lappend corridor_repeaters $repeater
+        [$repeater findITerm A] connect $current
+        set current [odb::dbNet_create $block eco_corridor_${index}_${stage}_net]
+        [$repeater findITerm X] connect $current
+        incr stage
+    }
+    foreach load $far {
+        $load disconnect
+        $load connect $current
+    }
+    incr index
+}
+puts "insert: $corridor_count nets led round hit buffer 2 by $corridor_cells repeaters"
+# The repairs may neither move nor remove them
+foreach repeater $corridor_repeaters {
+    $repeater setDoNotTouch 1
+}
+hold_old_cells
+detailed_placement
+release_old_cells
+check_old_places "the repeaters were legalized"
 
 # Keep release 1.0 as it is while repairing
 # Only the new cells and nets may be sized or buffered.

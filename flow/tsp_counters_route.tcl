@@ -53,10 +53,43 @@ if {$repair} {
             dict set old_places $name [$inst getOrigin]
             lappend held $inst [$inst getPlacementStatus]
             $inst setPlacementStatus LOCKED
+        } elseif {[string match eco_corridor_* $name]} {
+            # The repeaters that lead nets round hit buffer 2 stay as the insertion placed them
+            $inst setDoNotTouch 1
         }
+    }
+    # Nets of release 1.0 that the new wires beside them pushed over a limit stay free too, so that
+    # the repair may buffer them; their cells stay as they are. Nets with wires on met5 stay held.
+    set file [open $insert_dir/met5_wires.txt.nets]
+    set met5_nets {}
+    foreach name [split [string trim [read $file]] \n] {
+        dict set met5_nets $name 1
+    }
+    close $file
+    foreach mode {func shift} {
+        set_mode $mode
+        report_check_types -max_slew -max_capacitance -violators > $results_dir/limits_before_repair_$mode.rpt
+    }
+    set pushed {}
+    foreach mode {func shift} {
+        set file [open $results_dir/limits_before_repair_$mode.rpt]
+        foreach line [split [read $file] \n] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin_name]} continue
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "route: no instance for the pin $pin_name in $results_dir/limits_before_repair_$mode.rpt"
+            }
+            set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && ![dict exists $met5_nets [$net getName]]} {
+                dict set pushed [$net getName] 1
+            }
+        }
+        close $file
     }
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
+        if {[dict exists $pushed [$net getName]]} continue
         set touched 0
         foreach iterm [$net getITerms] {
             if {![dict exists $old_names [[$iterm getInst] getName]]} {
@@ -80,6 +113,21 @@ if {$repair} {
     read_mode_constraints
     repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0.05]
     lassign [new_cells $before] repair_count repair_area
+    set pushed_old {}
+    foreach name [dict keys $pushed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set old 1
+        foreach iterm [$net getITerms] {
+            if {![dict exists $old_names [[$iterm getInst] getName]]} {
+                set old 0
+            }
+        }
+        if {$old} {
+            lappend pushed_old $name
+        }
+    }
+    puts "route: [llength $pushed_old] nets of release 1.0 over a limit before the repair: $pushed_old"
 
     # Legalize the repair's cells
     # A cell that comes to lie under the lower wires of a net on met5 is moved by the routing
