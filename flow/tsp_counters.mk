@@ -4,6 +4,9 @@
 # final database of release 1.0.
 
 ECO_NAME = layer_counters
+# Release 1.0's top, where the ECO starts. It is named apart from $(TSP), which the ECO's checks set
+# to the ECO's own folder in their sub-makes, so that the insertion never reads the ECO's own result.
+ECO_BASE := $(BUILD)/tsp
 ECO_SRC = eco/$(ECO_NAME)
 ECO_DIR = $(BUILD)/eco/$(ECO_NAME)
 ECO_PATCHES = $(ECO_SRC)/rtl.patch $(wildcard $(ECO_SRC)/tb.patch)
@@ -61,13 +64,13 @@ $(ECO_DIR)/insert_cells.tsv: $(ECO_INSERT)/layer_counters_insert.v $(ECO_SRC)/co
 synth-eco: $(ECO_SYNTH)/tsp.v $(ECO_DIR)/insert_cells.tsv
 
 # Insertion into the final database of release 1.0, with repair and global routes
-$(ECO_DIR)/insert/inputs.sha: $(TSP_FINAL).odb $(ECO_DIR)/insert_cells.tsv flow/tsp_counters_insert.tcl flow/scan.tcl \
+$(ECO_DIR)/insert/inputs.sha: $(ECO_BASE)/final/tsp.odb $(ECO_DIR)/insert_cells.tsv flow/tsp_counters_insert.tcl flow/scan.tcl \
                               flow/settings.tcl $(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,TECH_LEF SC_LEF SLOW_LIB DONT_USE)
 
 $(ECO_DIR)/insert/insert.odb: $(ECO_DIR)/insert/inputs.sha flow/eco_special_def.py
-	python3 flow/eco_special_def.py blockages --def $(TSP_FINAL).def --tech-lef $(TECH_LEF) --out $(@D)/met5_wires.txt
-	$(call logged,$(@D)/insert.log,insert-eco,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TSP_FINAL).odb \
+	python3 flow/eco_special_def.py blockages --def $(ECO_BASE)/final/tsp.def --tech-lef $(TECH_LEF) --out $(@D)/met5_wires.txt
+	$(call logged,$(@D)/insert.log,insert-eco,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_BASE)/final/tsp.odb \
 	    ECO_CELLS=$(ECO_DIR)/insert_cells.tsv ECO_BLOCKAGES=$(@D)/met5_wires.txt FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	    $(LAYOUT) flow/tsp_counters_insert.tcl)
 	@sed 's/^/insert-eco: /' $(@D)/insert.txt
@@ -99,7 +102,14 @@ define eco_route_pass
 	    $(LAYOUT) flow/def_to_db.tcl)
 endef
 
-$(ECO_DIR)/route/eco.odb: $(ECO_DIR)/route/inputs.sha $(TSP)/eco/eco.odb
+# Release 1.0's own ECO stage gives the hold cells that the ECO's count starts from. The ECO's
+# checks run sub-makes with $(TSP) set to the ECO's folder, in which that stage has no inputs, so
+# the dependency stands only in the main make.
+ifeq ($(TSP),$(ECO_BASE))
+$(ECO_DIR)/route/eco.odb: $(ECO_BASE)/eco/eco.odb
+endif
+
+$(ECO_DIR)/route/eco.odb: $(ECO_DIR)/route/inputs.sha
 	@mkdir -p $(@D)
 	$(call eco_route_pass,$(ECO_DIR)/insert/insert.def,$(ECO_DIR)/insert/routed_nets.txt,1)
 	$(call logged,$(@D)/repair.log,route-eco-repair,env $(tsp_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(@D)/spliced.odb \
@@ -170,11 +180,11 @@ eco-tsp: gds-eco final-eco
 ECO_CHECKS = $(ECO_DIR)/checks
 ECO_TOP_ONLY_RTL = $(filter-out %/tsp_quarter.sv,$(filter-out $(ECO_DIR)/rtl/quarter_%,$(ECO_RTL)))
 ECO_VIEWS = $(patsubst $(TSP_VIEWS_DIR)/%,$(ECO_DIR)/views/%,$(TSP_VIEWS))
-ECO_OLD = -o $(ECO_FINAL).odb -o $(ECO_FINAL).gds
+ECO_OLD = -o $(ECO_FINAL).odb -o $(ECO_FINAL).gds -o $(ECO_DIR)/final/inputs.sha -o $(ECO_DIR)/route/eco.odb -o $(ECO_DIR)/insert/insert.odb -o $(ECO_BASE)/eco/eco.odb
 
 # Floorplan and scan targets of the final ECO layout
 check-eco: $(ECO_FINAL).odb
-	env CHECK_LEVEL=top CHECK_START_DEF=$(TSP)/floorplan/floorplan.def CHECK_DEF=$(ECO_FINAL).def \
+	env CHECK_LEVEL=top CHECK_START_DEF=$(ECO_BASE)/floorplan/floorplan.def CHECK_DEF=$(ECO_FINAL).def \
 	    CHECK_LEFS="$(TSP_MACRO_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Equivalence of the routed ECO netlist with the patched RTL
@@ -212,31 +222,30 @@ views-eco: $(foreach run,$(TSP_ROUTED_TIMING),$(ECO_DIR)/final/$(run).summary) $
 	@ls $(ECO_DIR)/views
 
 # Read-back of the views of release 1.1
-# The ECO keeps met5 and the pins, so its abstract must equal that of release 1.0 line for line.
-# The comparison must also fail on an abstract with one pin moved.
+# The ECO keeps met5 and the pins, so its abstract must hold the lines of release 1.0's: the same
+# text before the pins, every pin line for line, and the same obstructions. Only the order of the
+# pins may differ, since the ECO's database is read back from DEF, which lists the supply pins
+# first. The comparison must also fail on an abstract with one pin moved.
 views-check-eco: views-eco views-tsp
 	$(MAKE) $(ECO_OLD) -o views-tsp TSP=$(ECO_DIR) VIEWS_CHECK_DIR=$(ECO_CHECKS)/views views-check
 	@mkdir -p $(ECO_CHECKS)/views
-	@if cmp -s $(ECO_DIR)/views/tsp.lef $(TSP_VIEWS_DIR)/tsp.lef; then \
-	    echo "views-check-eco: the abstract of release 1.1 equals that of release 1.0"; \
-	else \
-	    diff $(TSP_VIEWS_DIR)/tsp.lef $(ECO_DIR)/views/tsp.lef | head -20; \
-	    echo "views-check-eco: FAIL the abstract of release 1.1 differs from that of release 1.0"; exit 1; \
-	fi
+	$(VIEWS_PYTHON) scripts/views_check.py lef-same --lef $(ECO_DIR)/views/tsp.lef --reference $(TSP_VIEWS_DIR)/tsp.lef
 	@$(VIEWS_PYTHON) scripts/views_check.py bad --keepout-size 200 --keepout-centre 0.6 0.4 --kind lef-pin-moved \
 	    --name trk_valid --input $(ECO_DIR)/views/tsp.lef --output $(ECO_CHECKS)/views/pin_moved.lef
-	@if cmp -s $(ECO_CHECKS)/views/pin_moved.lef $(TSP_VIEWS_DIR)/tsp.lef; then \
+	@if $(VIEWS_PYTHON) scripts/views_check.py lef-same --lef $(ECO_CHECKS)/views/pin_moved.lef \
+	    --reference $(TSP_VIEWS_DIR)/tsp.lef; then \
 	    echo "views-check-eco: FAIL the comparison passes an abstract with a moved pin"; exit 1; \
 	else \
 	    echo "views-check-eco: the comparison fails on an abstract with a moved pin, as it must"; \
 	fi
+	@echo "views-check-eco: passed"
 
 .PHONY: check-eco equiv-final-eco scan-eco-sim xcheck-eco flat-timing-eco ir-eco targets-eco views-eco views-check-eco
 
 # Global-route baseline: the nets that the ECO routes again, routed again on release 1.0 alone
 congestion-eco: $(ECO_DIR)/insert/insert.odb
 	$(call logged,$(ECO_DIR)/congestion/congestion.log,congestion-eco,env $(tsp_ENV) STAGE_DIR=$(ECO_DIR)/congestion \
-	    STAGE_INPUT=$(TSP_FINAL).odb ECO_REROUTED=$(ECO_DIR)/insert/rerouted_nets.txt $(LAYOUT) flow/tsp_counters_congestion.tcl)
+	    STAGE_INPUT=$(ECO_BASE)/final/tsp.odb ECO_REROUTED=$(ECO_DIR)/insert/rerouted_nets.txt $(LAYOUT) flow/tsp_counters_congestion.tcl)
 	@grep "^congestion:" $(ECO_DIR)/congestion/congestion.log
 
 .PHONY: congestion-eco

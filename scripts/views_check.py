@@ -620,6 +620,57 @@ def make_bad(args):
     return []
 
 
+def lef_parts(path):
+    """Split an abstract into the text before its first pin, its pins by name, and the rest."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    head, pins, tail = [], {}, []
+    current = None
+    for line in lines:
+        match = re.match(r"^  PIN (\S+)\s*$", line)
+        if match:
+            current = match.group(1)
+            if current in pins:
+                raise CheckError(f"{path}: pin {current} stands twice")
+            pins[current] = [line]
+            continue
+        if current is not None:
+            pins[current].append(line)
+            if re.match(rf"^  END {re.escape(current)}\s*$", line):
+                current = None
+            continue
+        (tail if pins else head).append(line)
+    if current is not None:
+        raise CheckError(f"{path}: pin {current} has no END")
+    if not pins:
+        raise CheckError(f"{path}: no pin found")
+    return head, pins, tail
+
+
+def check_lef_same(args):
+    """The abstract must hold the reference's text exactly: the same lines before the first pin,
+    the same pins line for line, and the same obstructions and end. Only the order of the pin
+    blocks may differ."""
+    failures = []
+    head, pins, tail = lef_parts(args.lef)
+    ref_head, ref_pins, ref_tail = lef_parts(args.reference)
+    if head != ref_head:
+        failures.append("the lines before the first pin differ")
+    for name in sorted(set(ref_pins) - set(pins)):
+        failures.append(f"pin {name} is missing")
+    for name in sorted(set(pins) - set(ref_pins)):
+        failures.append(f"pin {name} is new")
+    for name in sorted(set(pins) & set(ref_pins)):
+        if pins[name] != ref_pins[name]:
+            failures.append(f"pin {name} differs")
+    if tail != ref_tail:
+        failures.append("the obstructions or the end differ")
+    order = [name for name in pins] != [name for name in ref_pins]
+    report(f"LEF {args.lef} against {args.reference}: {len(pins)} pins, {len(tail)} lines after them, "
+           f"pins {'in another order' if order else 'in the same order'}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -648,6 +699,10 @@ def main():
     compare.add_argument("--pessimistic-ps", type=float, required=True,
                          help="largest amount by which the model's slack may fall short of the design's")
 
+    lef_same = commands.add_parser("lef-same", help="an abstract with the reference's pins and shapes")
+    lef_same.add_argument("--lef", required=True)
+    lef_same.add_argument("--reference", required=True)
+
     bad = commands.add_parser("bad", help="write a bad input from a good view")
     bad.add_argument("--kind", required=True)
     bad.add_argument("--input", required=True)
@@ -659,10 +714,10 @@ def main():
 
     args = parser.parse_args()
     checks = {"lef-gds": check_lef_gds, "sdc-plain": check_sdc_plain, "log": check_log, "compare": check_compare,
-              "bad": make_bad}
+              "lef-same": check_lef_same, "bad": make_bad}
     name = {"lef-gds": "LEF and GDS", "sdc-plain": f"plain SDC {getattr(args, 'sdc', '')}",
             "log": f"log {getattr(args, 'log', '')}", "compare": f"model and design {getattr(args, 'label', '')}",
-            "bad": "bad case"}[args.command]
+            "lef-same": "same abstract", "bad": "bad case"}[args.command]
     try:
         failures = checks[args.command](args)
     except (CheckError, OSError, ValueError) as error:
