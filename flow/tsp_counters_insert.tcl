@@ -94,6 +94,16 @@ proc eco_net {name} {
     return $net
 }
 
+# Return an instance name as the database holds names that the netlist reader gave
+# Brackets in an instance name are escaped, as in release 1.0's register names, so that the DEF
+# and the netlists that are written from it name each new register as synthesis does.
+proc instance_name {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # Read the inserted cells and their connections
 set file [open $env(ECO_CELLS)]
 set lines [split [string trim [read $file]] \n]
@@ -108,6 +118,7 @@ foreach line $lines {
     switch [lindex $fields 0] {
         cell {
             lassign $fields kind name master_name
+            set name [instance_name $name]
             # A flip-flop is made as its scan twin at once
             regsub {__df} $master_name {__sdf} master_name
             set master [$db findMaster $master_name]
@@ -122,11 +133,11 @@ foreach line $lines {
         }
         net {
             lassign $fields kind name pin net_name
-            [[$block findInst $name] findITerm $pin] connect [eco_net $net_name]
+            [[$block findInst [instance_name $name]] findITerm $pin] connect [eco_net $net_name]
         }
         port {
             lassign $fields kind name pin port port_kind target
-            set iterm [[$block findInst $name] findITerm $pin]
+            set iterm [[$block findInst [instance_name $name]] findITerm $pin]
             switch $port_kind {
                 clock { lappend clock_pins $iterm }
                 pin { dict lappend sources $target $iterm }
@@ -219,10 +230,10 @@ set counter_y0 [setting ECO_COUNTER_Y 765.0]
 set response [lindex [dict keys $drives] 0]
 foreach inst $new_flops {
     set name [$inst getName]
-    if {[regexp {^u_input\.layer_accept\[(\d+)\]} $name -> layer]} {
+    if {[regexp {^u_input\.layer_accept\\?\[(\d+)\\?\]} $name -> layer]} {
         lassign [inst_centre [$block findInst "u_input.valid_q\[$layer\]\$_DFF_P_"]] x y
         set y [expr {$y + 6.0}]
-    } elseif {[regexp {^u_config\.layer_stubs\[(\d+)\]} $name -> index]} {
+    } elseif {[regexp {^u_config\.layer_stubs\\?\[(\d+)\\?\]} $name -> index]} {
         set layer [expr {$index / 32}]
         set bit [expr {$index % 32}]
         set x [expr {$counter_x0 + 12.0 * $bit}]
@@ -632,7 +643,7 @@ puts "insert: [dict size $chains] chains of clk, [join [lmap {k v} $chains {llen
 set accept_runs [list {} {}]
 set counter_flops {}
 foreach inst $new_flops {
-    if {[regexp {^u_input\.layer_accept\[(\d+)\]} [$inst getName] -> layer]} {
+    if {[regexp {^u_input\.layer_accept\\?\[(\d+)\\?\]} [$inst getName] -> layer]} {
         lset accept_runs [expr {$layer / 4}] [concat [lindex $accept_runs [expr {$layer / 4}]] $inst]
     } else {
         lappend counter_flops $inst
