@@ -3,7 +3,9 @@
 
 hold:   from the ECO's DEF, write a DEF in which every net with a wire or via on met5 is a special
         net with its wires, so that the router, kept to met4 and below, can move no shape on met5
-        or via4. The listed nets are the ECO's own and must have no such shape.
+        or via4. The listed nets are the ECO's own and must have no such shape. Every other net on a
+        port of the block is held the same way, unless it is listed, so that the router's repairs
+        cannot change the wires behind a pin, whose areas the abstract gives for the antenna rule.
 splice: take the routed DEF, and give the held nets their regular entries from the ECO's DEF again.
 blockages: list the nets on met5, which the ECO must not change, and their li1 and met1 shapes,
         which new cells must not lie under, since those wires cannot move out of their pins' way.
@@ -150,10 +152,15 @@ def hold(args):
     mixed = sorted(keep & frozen) + [net_name(entry) for entry in entries if net_name(entry) in keep and on_met5(entry)]
     if mixed:
         fail(f"{len(mixed)} nets to route had wires on met5, such as {mixed[:3]}")
-    routed = [entry for entry in entries if not on_met5(entry)]
-    held = [special_entry(entry, widths, rules) for entry in entries if on_met5(entry)]
+    def on_port(entry):
+        return net_name(entry) not in keep and re.search(r"\(\s*PIN\s", entry.partition("+ ROUTED")[0]) is not None
+    def is_held(entry):
+        return on_met5(entry) or on_port(entry)
+    routed = [entry for entry in entries if not is_held(entry)]
+    held = [special_entry(entry, widths, rules) for entry in entries if is_held(entry)]
+    port_count = sum(1 for entry in entries if on_port(entry) and not on_met5(entry))
     with open(args.out + ".held", "w") as out:
-        out.write("\n".join(net_name(entry) for entry in entries if on_met5(entry)) + "\n")
+        out.write("\n".join(net_name(entry) for entry in entries if is_held(entry)) + "\n")
     special = re.search(r"^SPECIALNETS (\d+) ;\s*$(.*?)^END SPECIALNETS\s*$", before, flags=re.M | re.S)
     if not special:
         fail("no SPECIALNETS section")
@@ -167,7 +174,7 @@ def hold(args):
         out.write("\n".join("    " + entry for entry in routed) + "\n")
         out.write("END NETS" + after)
     print(f"eco_special_def: {len(keep)} nets to route, {len(routed)} regular nets in all, "
-          f"{len(held)} nets on met5 held as special wiring")
+          f"{len(held) - port_count} nets on met5 and {port_count} other nets on ports held as special wiring")
 
 
 def splice(args):

@@ -376,25 +376,25 @@ foreach inst [lrange $new_flops 0 3] {
 # Release 1.0 has few flops in these rows of the channel, and no leaf buffer with room lies near
 # the counters: the nearest leaves sit by the response register, 100 to 500 um east, with 8 to 14
 # sinks each. The accept bits and read_stubs, which lie by such leaves, join the nearest leaf
-# buffer. The counters get leaf buffers of their own, one for each group of about 44 flops, driven
+# buffer. The counters get leaf buffers of their own, one for each group of about 22 flops, driven
 # from the net that feeds the nearest leaf buffer in the same channel, so that they are siblings of
 # the existing leaves and their wires cross no SRAM. Both that leaf and its net's driver lie in the
 # channel: a net of the tree that comes down through the column gap from the north would be routed
-# again round the crowded gap, and its slew would not hold. Within 600 um of its group, a leaf
-# buffer stands beside its sibling and drives the wire to its flops, so that the counters have as
-# many stages as their siblings' flops and the tree's own net gains only a pin; repeaters in
-# between made the counters the latest flops of the die, 0.8 ns after the rest. Farther away, the
-# leaf buffer sits among its flops and repeaters every 200 um, the first beside the sibling, drive
-# the long wire. No net of the tree takes more than twelve of them, since each one delays the
-# leaves beside it.
+# again round the crowded gap, and its slew would not hold. Each leaf buffer sits among its flops,
+# so that their clock slew stays within sign-off's 150 ps at the typical corner (leaf buffers
+# beside the sibling, 200 to 430 um from their flops, gave 237 ps), and a repeater beside the
+# sibling drives the wire to it and its neighbouring group's, with one more every 600 um beyond;
+# the tree's own net gains only that repeater's pin. Both are strong buffers, because each stage follows the slow edge of the
+# tree's net: two repeaters every 200 um had made the counters the latest flops of the die, 0.8 ns
+# after the rest, and a weaker repeater and leaf buffer left them 0.7 ns late. No net of the tree
+# takes more than twelve of them, since each one delays the leaves beside it.
 set leaf_limit [setting ECO_LEAF_LOADS 2]
 set parent_limit [setting ECO_PARENT_LOADS 12]
-set leaf_reach [setting ECO_LEAF_REACH 600.0]
-set repeat_distance [setting ECO_REPEAT_DISTANCE 200.0]
+set repeat_distance [setting ECO_REPEAT_DISTANCE 600.0]
 set sibling_box [setting ECO_SIBLING_BOX "0 740 830 900"]
 set repeater_master [$db findMaster [setting ECO_REPEATER sky130_fd_sc_hd__clkbuf_16]]
 set parents {}
-set group_size [setting ECO_LEAF_GROUP 44]
+set group_size [setting ECO_LEAF_GROUP 22]
 set clock_buffer_master [$db findMaster [setting ECO_LEAF_BUFFER sky130_fd_sc_hd__clkbuf_16]]
 set leaves {}
 foreach net [$block getNets] {
@@ -472,37 +472,32 @@ set counter_flops [lsort -command [list apply {{a b} {
     return [expr {$ay > $by ? 1 : ($ay < $by ? -1 : 0)}]
 }}] $counter_flops]
 set clock_buffers {}
-for {set start 0} {$start < [llength $counter_flops]} {incr start $group_size} {
-    set group [lrange $counter_flops $start [expr {$start + $group_size - 1}]]
+# Return the centre of a list of instances
+proc centre_of {insts} {
     set sum_x 0.0
     set sum_y 0.0
-    foreach inst $group {
+    foreach inst $insts {
         lassign [inst_centre $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set name eco_clock_leaf_[llength $clock_buffers]
-    set buffer [odb::dbInst_create $block $clock_buffer_master $name]
-    lappend new_cells $buffer
-    lappend clock_buffers $buffer
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# Each repeater chain feeds two neighbouring groups, so that the tree's net takes half as many pins
+set pair_size [expr {2 * $group_size}]
+for {set start 0} {$start < [llength $counter_flops]} {incr start $pair_size} {
+    set pair [lrange $counter_flops $start [expr {$start + $pair_size - 1}]]
+    lassign [centre_of $pair] x y
     lassign [nearest_leaf $x $y 1000 $parent_limit $sibling_box] sibling distance
     lassign [lindex [dict get $leaves $sibling] 1] sibling_x sibling_y
     set parent [lindex [dict get $leaves $sibling] 2]
     dict incr parents [$parent getName]
-    if {$distance <= $leaf_reach} {
-        # Near enough: the leaf buffer stands beside its sibling and drives the wire to its flops
-        set stages 0
-        $buffer setLocation [ord::microns_to_dbu [expr {$sibling_x + 3.0}]] [ord::microns_to_dbu $sibling_y]
-    } else {
-        set stages [expr {int(ceil($distance / $repeat_distance)) - 1}]
-        $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    }
-    $buffer setPlacementStatus PLACED
+    set stages [expr {max(1, int(ceil($distance / $repeat_distance)) - 1)}]
+    set chain_index [llength $clock_buffers]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set share [expr {double($stage) / $stages}]
-        set repeater [odb::dbInst_create $block $repeater_master eco_clock_repeater_[llength $clock_buffers]_$stage]
+        set repeater [odb::dbInst_create $block $repeater_master eco_clock_repeater_${chain_index}_$stage]
         lappend new_cells $repeater
         $repeater setLocation [ord::microns_to_dbu [expr {$sibling_x + $share * ($x - $sibling_x)}]] \
             [ord::microns_to_dbu [expr {$sibling_y + $share * ($y - $sibling_y)}]]
@@ -512,14 +507,24 @@ for {set start 0} {$start < [llength $counter_flops]} {incr start $group_size} {
         $parent setSigType CLOCK
         [$repeater findITerm X] connect $parent
     }
-    [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    foreach inst $group {
-        [$inst findITerm CLK] connect $net
+    for {set first 0} {$first < [llength $pair]} {incr first $group_size} {
+        set group [lrange $pair $first [expr {$first + $group_size - 1}]]
+        lassign [centre_of $group] group_x group_y
+        set name eco_clock_leaf_[llength $clock_buffers]
+        set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+        lappend new_cells $buffer
+        lappend clock_buffers $buffer
+        $buffer setLocation [ord::microns_to_dbu $group_x] [ord::microns_to_dbu $group_y]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach inst $group {
+            [$inst findITerm CLK] connect $net
+        }
+        lappend leaf_report [format "%s beside %s %.0f, %d flops, %d repeaters" $name $sibling $distance [llength $group] $stages]
     }
-    lappend leaf_report [format "%s beside %s %.0f, %d flops" $name $sibling $distance [llength $group]]
 }
 foreach pin $clock_pins {
     if {[$pin getNet] eq "NULL"} {

@@ -13,7 +13,7 @@ start = "build/tsp/final/tsp.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
 except = ["u_config.layer_stubs*", "u_input.layer_accept*", "u_config.read_stubs*", "eco_clock_*"]
-reason = "the 265 new flops of the layer counters join the clock tree: the eight accept bits and read_stubs on the nearest leaf buffers of release 1.0, and the 256 counter bits on six new leaf buffers (eco_clock_leaf_*; eco_clock_repeater_* where a leaf would lie over 600 um from its flops, none in this layout) that hang, beside a leaf buffer of release 1.0 in the response register's channel, on the net that feeds it; no cell of release 1.0 is removed"
+reason = "the 265 new flops of the layer counters join the clock tree: the eight accept bits and read_stubs on the nearest leaf buffers of release 1.0, and the 256 counter bits on twelve new leaf buffers among them (eco_clock_leaf_*), fed in pairs by six repeaters (eco_clock_repeater_*) that hang, beside a leaf buffer of release 1.0 in the response register's channel, on the net that feeds it; no cell of release 1.0 is removed"
 
 [[goal]]
 figure = "cells_added"
