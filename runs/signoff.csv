@@ -17,6 +17,24 @@ tsp,setup_slack_ns,0.47912
 tsp,synth_cells,25971
 tsp,timed_endpoints,28622
 tsp,wire_length_um,3.75903e+06
+tsp_counters,bench_event_interval,28
+tsp_counters,bench_header_latency,20
+tsp_counters,bench_record_latency,46
+tsp_counters,bench_traffic_end_ns,163607
+tsp_counters,bench_traffic_start_ns,63815
+tsp_counters,cell_area_um2,473467
+tsp_counters,core_area_um2,5.75726e+06
+tsp_counters,die_area_um2,5.8564e+06
+tsp_counters,excepted_endpoints,448
+tsp_counters,exceptions,15
+tsp_counters,hold_slack_ns,0.105792
+tsp_counters,max_delays_ns,8.91
+tsp_counters,period_ns,8.91
+tsp_counters,power_mw,209.895
+tsp_counters,setup_slack_ns,0.44383
+tsp_counters,synth_cells,27031
+tsp_counters,timed_endpoints,29682
+tsp_counters,wire_length_um,3.89764e+06
 tsp_quarter,bench_event_interval,28
 tsp_quarter,bench_header_latency,20
 tsp_quarter,bench_record_latency,46
