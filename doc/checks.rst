@@ -30,7 +30,7 @@ Continuous integration
      - ``make synth-top``
      - the top synthesizes with the partition as a block
    * - ``floorplan-tsp`` to ``gds-tsp``
-     - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``, ``htree-tsp``, ``cts-tsp``, ``groute-tsp``, ``route-tsp``, ``eco-tsp``, ``final-tsp``, ``gds-tsp``
+     - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``, ``htree-tsp``, ``cts-tsp``, ``groute-tsp``, ``route-tsp``, ``build/tsp/eco/eco.odb`` (the top's own repair stage of release 1.0; ``make eco-tsp`` builds release 1.1's ECO), ``final-tsp``, ``gds-tsp``
      - each stage passes: the global routes end clean, the router leaves no violation, and the routed top has no negative slack and no limit violation in either mode at either corner
    * - ``flat-timing``
      - ``make flat-timing``
@@ -427,6 +427,47 @@ The runs for quarters 0 and 1 passed with no mutant on, in 0.11 to 0.19 s each (
 To see the bench fail, each of the four changes was also made by hand in a copy of the RTL under ``build/qbench_bad``, and both runs failed on every copy. With ``step`` reset to 2, the run with seed 1 for quarter 0 printed this line first and ended with ``BENCH FAIL``::
 
     BENCH FAIL: cycle 662 (5898.4 ns): candidate 0fb44 before the first event after reset 3 was closed
+
+Checks of release 1.1
+---------------------
+
+Release 1.1 is an ECO on release 1.0's routed top (``runs/eco_layer_counters.rst``). CI runs its function checks; ``make signoff`` builds its layout and runs the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Passes when
+   * - patches
+     - ``make eco-sources`` (CI step ``eco-sources``)
+     - ``eco/layer_counters/rtl.patch`` and ``tb.patch`` apply cleanly to copies of ``rtl/`` and ``tb/`` under ``build/eco/layer_counters``; a patch that does not apply stops the build
+   * - function of the patched copy
+     - ``signoff run signoff/tsp_counters.toml --only lock,design,bench,coverage,mutants`` (CI step ``eco-function``, in the background beside the flow)
+     - the lock holds, the patched bench passes all 11 runs, coverage and mutants pass
+   * - wrap-around
+     - ``make wrap-eco-sim`` and ``make wrap-eco-sim-bad`` (CI step ``eco-wrap``)
+     - a counter forced near its top wraps to 0 when read through the register port; the bad case, counters that saturate, must fail the bench
+   * - four-state reset
+     - ``make xcheck-eco`` (CI step ``eco-xcheck``)
+     - as ``make xcheck``, on the patched RTL
+   * - floorplan and scan
+     - ``make check-eco``
+     - as ``make check-tsp``, on the ECO's final DEF: every chain within 450 flops, pins and keep-out as in release 1.0
+   * - scan shift
+     - ``make scan-eco-sim``
+     - every chain of the ECO's routed top with its four partitions shifts its patterns, with the chain lengths of the ECO's stitch report
+   * - flat timing and targets
+     - ``make flat-timing-eco``, ``make targets-eco``
+     - as ``make flat-timing`` and ``make targets``, on the ECO's netlist, parasitics and drop analysis, the new flops included
+   * - equivalence
+     - ``make equiv-final-eco``
+     - the ECO's routed netlist is proved equal to the patched RTL
+   * - views
+     - ``make views-eco``, ``make views-check-eco``
+     - the views of release 1.1 pass the read-back of section Hand-off views, and the ECO's abstract holds release 1.0's ``tsp.lef`` line for line: the same lines before the pins, every pin block the same, and the same obstructions (``scripts/views_check.py lef-same``). Only the order of the pin blocks may differ. The comparison must also fail on a copy of the ECO's abstract with the pin ``trk_valid`` moved, and it does (``pin trk_valid differs``).
+
+CI does not build the ECO's layout, because release 1.0's flow already takes 28 of its 30 minutes; ``make signoff`` builds it and runs every check above. A run of ``make ci`` from a fresh clone of commit ``0ac497a``, with an empty build folder and an empty ``HOME``, passed all 32 steps in 28 minutes (``eco-function`` ran beside the flow and was collected at the end).
 
 Results
 -------

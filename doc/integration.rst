@@ -507,6 +507,19 @@ The SRAMs have one timing view only, at the typical corner (``TT_1p8V_25C``), wh
 
 The SRAMs' power and their share of the drop rest on their views and the assumed 6 mW each in the same way. Sign-off's layout checks of the top take the SRAMs as the kit's black boxes.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the layer counters as an ECO on the routed top of release 1.0 (``runs/eco_layer_counters.rst``). For the chip, it changes the following.
+
+- Registers. ``LAYER_STUBS`` at 0xF20 to 0xF27 is new: eight read-only 32-bit counters of the stubs that the input stage accepts per layer since ``rst_n``, which wrap and ignore writes without error (``doc/interface.rst``, Register map, and Accesses that meet the pipeline, for the ordering rule of a read during traffic). Release 1.0 answered these addresses with ``reg_error``. Every other address and every port behaves as in release 1.0, cycle for cycle.
+- Scan. The 265 new flops stand on the top level's ``clk`` chains 40 to 54, which now hold 431 (chain 40), 430 (41), 445 (42 and 44), 447 (47 and 51) and 446 flops (the others). The partitions' chains and chain 55 are unchanged. The block holds 19,328 scan flops, 19,239 of them on ``clk``. One load of the longest chain takes 447 shifts, 17.88 us at 40 ns. Scan patterns made for release 1.0 do not fit and must be generated again for release 1.1; none were generated for either release. The shift simulation passed all 56 chains on the ECO's routed netlists (``make scan-eco-sim``).
+- Views to replace. ``make views-eco`` writes release 1.1's views to ``build/eco/layer_counters/views``, with the same files as release 1.0's (section Hand-off views). Replace the GDS, the top-level netlist ``tsp.v``, the top-level parasitics ``tsp_<corner>.spef``, the timing models ``tsp_<corner>.lib`` and the constraints ``tsp_func.sdc`` and ``tsp_shift.sdc``: the port budgets now resolve against the reference register ``u_readout.queue[189]`` of the functional mode instead of ``u_readout.queue[205]``. The partition's netlist and parasitics (``tsp_quarter.v``, ``tsp_quarter_<corner>.spef``) are byte for byte those of release 1.0.
+- The LEF stays. Release 1.1 keeps every pin, the outline, the keep-out and every met5 and via4 shape of release 1.0 (sign-off's ``frozen`` check). The ECO's own abstract holds the same lines as release 1.0's ``tsp.lef``, pin by pin, and differs only in the order of the pins, because the ECO's database is read back from DEF, which lists the supplies first (``make views-check-eco``, which also fails on an abstract with one pin moved). You keep release 1.0's ``tsp.lef``.
+- Clock. The insertion delay over all ``clk`` flops is 6.015 ns at ``ss_100C_1v60`` (release 1.0: 5.495 ns), with a skew of 0.733 ns (0.244 ns) against the block's limit of 0.8 ns; the latest flops are the counters. At ``ff_n40C_1v95`` the figures are 2.230 ns and 0.284 ns. The partitions' tap arrivals are unchanged within 1 ps (``make targets-eco``).
+- Supplies and drop. The straps and their feeds are unchanged. The summed static drop is 0.286% on VDD and 0.276% on VSS (release 1.0: 0.283% and 0.274%).
+- Power. Sign-off's power check gives 209.895 mW for the block on the sustained workload at ``tt_025C_1v80`` (release 1.0: 206.959 mW), with the same activity run and the same assumptions as section Power.
+
 Not checked
 -----------
 

@@ -414,4 +414,4 @@ Scan
 
 In scan shift (``scan_en`` high, both resets high), every flip-flop of the block lies on one of 56 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 39 belong to the quarters (quarter q owns chains 10q to 10q+9) and chains 40 to 55 to the top level. Each chain holds at most 450 flip-flops, and no chain mixes ``clk`` and ``reg_clk``. The chain lengths of a build are reported by the flow.
 
-Release 1.1 puts its 265 new flip-flops on the top's 15 ``clk`` chains, which grow from 426 or 427 flip-flops to 443 to 445. Scan patterns of release 1.0 must therefore be generated again.
+Release 1.1 puts its 265 new flip-flops on the top's 15 ``clk`` chains, which grow from 426 or 427 flip-flops to 430 to 447 (chain 40 by 4 and chain 41 by 4, the accept bits; the others by 19 or 20). Scan patterns of release 1.0 must therefore be generated again.
