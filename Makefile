@@ -269,7 +269,7 @@ SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets views-check views-check-bad \
                  equiv-final-quarter equiv-final-top miter-mutant-decode-step scan-quarter-sim scan-top-sim xcheck \
                  check-eco flat-timing-eco targets-eco views-check-eco equiv-final-eco scan-eco-sim xcheck-eco \
-                 wrap-eco-sim wrap-eco-sim-bad
+                 wrap-eco-sim wrap-eco-sim-bad wrap-eco-sim-survivor miter-mutant-decode-step-eco
 
 signoff:
 	@status=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/checks.txt; \

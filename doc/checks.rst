@@ -448,6 +448,9 @@ Release 1.1 is an ECO on release 1.0's routed top (``runs/eco_layer_counters.rst
    * - wrap-around
      - ``make wrap-eco-sim`` and ``make wrap-eco-sim-bad`` (CI step ``eco-wrap``)
      - a counter forced near its top wraps to 0 when read through the register port; the bad case, counters that saturate, must fail the bench
+   * - survivors of the sign-off draw on the patched copy
+     - ``make wrap-eco-sim-survivor`` (CI step ``eco-wrap``), ``make miter-mutant-decode-step-eco`` (CI step ``eco-mutant-proof``)
+     - the wrap bench fails on a copy with survivor 10, and survivor 100 is proved equivalent (section Survivors of release 1.1 below)
    * - four-state reset
      - ``make xcheck-eco`` (CI step ``eco-xcheck``)
      - as ``make xcheck``, on the patched RTL
@@ -466,6 +469,20 @@ Release 1.1 is an ECO on release 1.0's routed top (``runs/eco_layer_counters.rst
    * - views
      - ``make views-eco``, ``make views-check-eco``
      - the views of release 1.1 pass the read-back of section Hand-off views, and the ECO's abstract holds release 1.0's ``tsp.lef`` line for line: the same lines before the pins, every pin block the same, and the same obstructions (``scripts/views_check.py lef-same``). Only the order of the pin blocks may differ. The comparison must also fail on a copy of the ECO's abstract with the pin ``trk_valid`` moved, and it does (``pin trk_valid differs``).
+
+Survivors of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the patched copy the sign-off command's ``mutants`` check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic, so it passes. The two survivors are answered outside its count.
+
+Survivor 10 holds bit 27 of layer 7's count low at the adder's input (``tsp_config.sv`` line 276 of the patched copy, ``u_config.layer_stubs[251]`` stuck at 0). It shows only once that counter has passed 2^27 stubs, which the design's bench cannot reach in its 40 s, and that bench may not reach inside the design to start a counter high. The wrap bench starts each counter near a chosen value by a force and starts layer 7 at 0xFFFF0000 in its second round. ``make wrap-eco-sim-survivor`` runs it on a copy with the mutant written into that line, and passes only when the bench ends in ``BENCH FAIL``::
+
+    [13363.7 ns] FAIL round 1 start: LAYER_STUBS 7 reads f7ff0000, expected ffff0000
+    [16613.7 ns] FAIL round 1 end: LAYER_STUBS 7 reads f7ff0002, expected ffff0002
+
+The wrap bench is not listed as an ``[[extra_bench]]`` of ``signoff/tsp_counters.toml``, because its force reaches inside the design, which the sign-off command's benches must not do, and the same names do not exist in the netlists that it also runs the benches on. At a release the command counts only the design's own bench anyway. A build failure of the mutated copy fails the target too, as was seen once while the target was written.
+
+Survivor 100 is release 1.0's ``decode_step`` mutant, which the patch moves from line 275 to line 293. ``make miter-mutant-decode-step-eco`` proves it equivalent on the patched ``tsp_config`` with the miter of section Equivalent mutants (35 s).
 
 CI does not build the ECO's layout, because release 1.0's flow already takes 28 of its 30 minutes; ``make signoff`` builds it and runs every check above. A run of ``make ci`` from a fresh clone of commit ``0ac497a``, with an empty build folder and an empty ``HOME``, passed all 32 steps in 28 minutes (``eco-function`` ran beside the flow and was collected at the end).
 

@@ -292,3 +292,39 @@ wrap-eco-sim-bad: $(ECO_DIR)/rtl/tsp.sv
 	fi
 
 .PHONY: wrap-eco-sim-bad
+
+# The wrap bench on a copy with the sign-off draw's survivor 10, where it must fail
+# The mutant holds bit 27 of layer 7's count low at the adder's input. The design's bench never
+# counts that far, so it survives the sign-off command's mutants check, and this bench starts the
+# counter at 0xFFFF0000 in its second round.
+ECO_WRAP_SURVIVOR = $(ECO_WRAP_DIR)/survivor_10
+SURVIVOR_10_OLD = <= layer_stubs[layer] +
+SURVIVOR_10_NEW = <= ((layer == 7) ? (layer_stubs[layer] & ~32'h0800_0000) : layer_stubs[layer]) +
+
+wrap-eco-sim-survivor: $(ECO_DIR)/rtl/tsp.sv scripts/mutate_rtl.py
+	@rm -rf $(ECO_WRAP_SURVIVOR); mkdir -p $(ECO_WRAP_SURVIVOR)
+	cp -r $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_WRAP_SURVIVOR)/
+	python3 scripts/mutate_rtl.py $(ECO_DIR)/rtl/tsp_config.sv --line 276 --old "$(SURVIVOR_10_OLD)" \
+	    --new "$(SURVIVOR_10_NEW)" -o $(ECO_WRAP_SURVIVOR)/rtl/tsp_config.sv
+	@if $(MAKE) -o $(ECO_WRAP_SURVIVOR)/rtl/tsp.sv wrap-eco-sim ECO_DIR=$(ECO_WRAP_SURVIVOR) ECO_WRAP_DIR=$(ECO_WRAP_SURVIVOR)/run > $(ECO_WRAP_SURVIVOR)/make.log 2>&1; then \
+	    echo "wrap-eco-sim-survivor: FAIL the wrap bench passes survivor 10"; exit 1; \
+	elif grep -q "BENCH FAIL" $(ECO_WRAP_SURVIVOR)/run/run.log; then \
+	    echo "wrap-eco-sim-survivor: the wrap bench fails on survivor 10, as it must"; \
+	    grep -m 3 "FAIL" $(ECO_WRAP_SURVIVOR)/run/run.log; \
+	else \
+	    echo "wrap-eco-sim-survivor: FAIL the bench stopped without BENCH FAIL, see $(ECO_WRAP_SURVIVOR)/make.log"; exit 1; \
+	fi
+
+.PHONY: wrap-eco-sim-survivor
+
+# The sign-off draw's survivor 100 on the patched copy: release 1.0's decode_step mutant, which
+# the patch moves from line 275 to line 293, proved equivalent by the miter of scripts/mutants.mk
+ECO_DECODE_STEP_DIR = $(BUILD)/mutants/decode_step_eco
+ECO_CONFIG_RTL = $(ECO_DIR)/rtl/tsp_pkg.sv $(ECO_DIR)/rtl/bit_sync.sv
+
+miter-mutant-decode-step-eco: $(ECO_DIR)/rtl/tsp.sv scripts/mutate_rtl.py
+	python3 scripts/mutate_rtl.py $(ECO_DIR)/rtl/tsp_config.sv --line 293 --old "step == 2'd0" --new "step != 2'd0" \
+	    -o $(ECO_DECODE_STEP_DIR)/tsp_config.sv
+	$(call prove_mutant_miter,$(ECO_DECODE_STEP_DIR),tsp_config,$(ECO_CONFIG_RTL) $(ECO_DIR)/rtl/tsp_config.sv,$(ECO_CONFIG_RTL) $(ECO_DECODE_STEP_DIR)/tsp_config.sv)
+
+.PHONY: miter-mutant-decode-step-eco

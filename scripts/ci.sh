@@ -139,7 +139,8 @@ step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threa
 step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
 step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
 step eco-function eco_function "$eco_pid" "$eco_log"
-step eco-wrap make wrap-eco-sim wrap-eco-sim-bad THREADS="$threads"
+step eco-wrap make wrap-eco-sim wrap-eco-sim-bad wrap-eco-sim-survivor THREADS="$threads"
+step eco-mutant-proof make miter-mutant-decode-step-eco
 step eco-xcheck make xcheck-eco THREADS="$threads"
 
 finish 0
