@@ -484,7 +484,7 @@ The wrap bench is not listed as an ``[[extra_bench]]`` of ``signoff/tsp_counters
 
 Survivor 100 is release 1.0's ``decode_step`` mutant, which the patch moves from line 275 to line 293. ``make miter-mutant-decode-step-eco`` proves it equivalent on the patched ``tsp_config`` with the miter of section Equivalent mutants (35 s).
 
-CI does not build the ECO's layout, because release 1.0's flow already takes 28 of its 30 minutes; ``make signoff`` builds it and runs every check above. A run of ``make ci`` from a fresh clone of commit ``0ac497a``, with an empty build folder and an empty ``HOME``, passed all 32 steps in 28 minutes (``eco-function`` ran beside the flow and was collected at the end).
+CI does not build the ECO's layout, because release 1.0's flow already takes 28 of its 30 minutes; ``make signoff`` builds it and runs every check above. A run of ``make ci`` from a fresh clone of commit ``34a5123``, with an empty build folder and an empty ``HOME``, passed all 33 steps in 29 minutes with 4 threads, beside the clean ``make signoff`` of the same commit (``eco-function`` ran beside the flow and was collected at the end). The run before it, at ``0ac497a``, passed 32 steps in 28 minutes.
 
 Results
 -------

@@ -225,7 +225,7 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 229
      - 0
      - -
-     - ``eco_layer_counters.rst``, What failed
+     - ``eco_layer_counters.rst``, How the layout was closed
    * - ECO, own leaf buffers, in-database routing
      - top, release 1.1
      - final
@@ -235,7 +235,7 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 229
      - 0 (83 nets changed on met5)
      - 469,581
-     - ``eco_layer_counters.rst``, What failed
+     - ``eco_layer_counters.rst``, How the layout was closed
    * - ECO, changed nets routed with the met5 nets held, two routed repairs (commit 0fbabbb)
      - top, release 1.1
      - final
@@ -245,4 +245,34 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 152
      - 0 (30 slew misses)
      - 471,839 (working build)
-     - ``eco_layer_counters.rst``
+     - ``eco_layer_counters.rst``, How the layout was closed
+   * - ECO, nets led round hit buffer 2, counters' leaf buffers beside their sibling (commit e2a88fa)
+     - top, release 1.1
+     - final, then whole sign-off
+     - +0.356
+     - 0
+     - +0.112
+     - 142
+     - 0; sign-off failed on clock slew at the typical corner and on the names of the new registers, the read-back on one pin's antenna areas
+     - 470,674 (working build)
+     - ``eco_layer_counters.rst``, How the layout was closed
+   * - ECO, leaf buffers among their flops, port nets held while routing; ``signoff run --record`` (commit 0ac497a)
+     - top, release 1.1
+     - whole sign-off
+     - +0.444
+     - 0
+     - +0.106
+     - 145
+     - 0
+     - 473,467 (sign-off's count)
+     - ``eco_layer_counters.rst``, ``signoff.csv``
+   * - Release 1.1, clean ``make signoff`` of both releases (commit 34a5123)
+     - partition, top, top release 1.1
+     - whole sign-off, release bars
+     - +0.442, +0.479, +0.444
+     - 0
+     - +0.086, +0.097, +0.106
+     - 0, 0, 145
+     - 0
+     - 212,116, 454,674, 473,467 (sign-off's count)
+     - ``signoff_clean.rst``, Release 1.1

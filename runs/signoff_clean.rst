@@ -90,3 +90,52 @@ At a release the partition's mutants and coverage count the design's own bench a
 An earlier clean run, of commit ``c43219c``, passed both sign-off runs and every check but failed its make on the congestion picture, which a top without overflow had no report for. That is fixed in ``flow/tsp_congestion.tcl``. Its clone had no copy of the locked limits beside it, so the lock check was not applicable there.
 
 CI was run from another fresh clone of the same commit with an empty ``HOME``: 28 steps passed in 27 minutes.
+
+Release 1.1
+-----------
+
+This is the run behind release 1.1. It was made from a fresh clone of commit ``34a5123``, with ``build`` an empty link to a folder under ``/var/cache`` and the locked limits beside the clone, by one command::
+
+    make signoff THREADS=8
+
+It started at 23:12 UTC on 2026-12-24 and finished at 00:20 UTC on 2026-12-25, after 68 minutes, with exit 0. The flows of both levels, the ECO and the views took about 8 minutes, the sign-off runs of ``tsp_quarter``, ``tsp`` and ``tsp_counters`` about 9, 22 and 24 minutes, and the project checks 6. CI ran beside it from another fresh clone (``doc/checks.rst``). It rebuilt both levels of release 1.0 from the RTL to GDS with their views, then the ECO of release 1.1 from release 1.0's final database (``make eco-tsp views-eco``), ran the whole sign-off of ``tsp_quarter``, ``tsp`` and ``tsp_counters`` without ``--record``, so that the record check compared each with ``runs/signoff.csv``, and then every project check of both releases. ``runs/excerpts/signoff_release_1_1.txt`` holds every check line of the three sign-off runs and the project checks' results, and ``runs/excerpts/eco_layer_counters.txt`` the ECO's own figures, both written by ``scripts/eco_excerpts.sh``.
+
+::
+
+    SIGNOFF PASS tsp_quarter: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tsp_counters: 32 passed; not applicable: rebuilt, faults
+
+::
+
+    signoff: check-quarter passed
+    signoff: check-tsp passed
+    signoff: flat-timing passed
+    signoff: flat-timing-quarter passed
+    signoff: targets passed
+    signoff: views-check passed
+    signoff: views-check-bad passed
+    signoff: equiv-final-quarter passed
+    signoff: equiv-final-top passed
+    signoff: miter-mutant-decode-step passed
+    signoff: scan-quarter-sim passed
+    signoff: scan-top-sim passed
+    signoff: xcheck passed
+    signoff: check-eco passed
+    signoff: flat-timing-eco passed
+    signoff: targets-eco passed
+    signoff: views-check-eco passed
+    signoff: equiv-final-eco passed
+    signoff: scan-eco-sim passed
+    signoff: xcheck-eco passed
+    signoff: wrap-eco-sim passed
+    signoff: wrap-eco-sim-bad passed
+    signoff: wrap-eco-sim-survivor passed
+    signoff: miter-mutant-decode-step-eco passed
+    signoff: 68 minutes, exit 0
+
+The figures of release 1.0 came out as in its own clean run: setup +0.442 ns and +0.479 ns, hold +0.086 ns and +0.097 ns, power 11.277 mW and 206.959 mW for ``tsp_quarter`` and ``tsp``. Those of release 1.1 (``tsp_counters``) are setup +0.444 ns, hold +0.106 ns, power 209.895 mW, 2,017 cells added, none removed, resized or moved, and 3,318 nets rerouted (``runs/eco_layer_counters.rst``).
+
+``signoff run signoff/tsp_counters.toml --release`` was then run on the clean run's build, in the same clone: ``SIGNOFF PASS tsp_counters: 32 passed; not applicable: rebuilt, faults``, exit 0, in about 24 minutes with 8 threads. At a release the command counts only the design's own bench for coverage and mutants, and the figures were those of the run above.
+
+An earlier clean run, of commit ``4915d75``, started at 21:24 UTC and ended after 72 minutes with the same three verdicts (29, 31 and 32 checks passed), all 22 project checks that existed then passing, and the same figures. ``signoff run --release`` on its build also ended in ``SIGNOFF PASS tsp_counters: 32 passed``. Its mutants check of ``tsp_counters`` left two survivors in the draw, which the two checks added at ``34a5123`` answer (``doc/checks.rst``, Survivors of release 1.1), so the run was made again with them.
