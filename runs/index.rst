@@ -266,6 +266,16 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 473,467 (sign-off's count)
      - ``eco_layer_counters.rst``, ``signoff.csv``
+   * - Release 1.1, clean ``make signoff`` of both releases (commit 4915d75); the mutants check of ``tsp_counters`` left two survivors, answered by two checks added before the next run
+     - partition, top, top release 1.1
+     - whole sign-off, release bars
+     - +0.442, +0.479, +0.444
+     - 0
+     - +0.086, +0.097, +0.106
+     - 0, 0, 145
+     - 0
+     - 212,116, 454,674, 473,467 (sign-off's count)
+     - ``signoff_clean.rst``, Release 1.1
    * - Release 1.1, clean ``make signoff`` of both releases (commit 34a5123)
      - partition, top, top release 1.1
      - whole sign-off, release bars
