@@ -211,6 +211,10 @@ ir-eco: $(ECO_FINAL).odb
 	$(MAKE) $(ECO_OLD) ir-tsp TSP=$(ECO_DIR)
 
 # Targets of the ECO top across both levels
+# The budget check on release 1.1's top must fail with release 1.0's budgets
+budget-check-old-eco:
+	$(MAKE) budget-check-old FLAT_TIMING_DIR=$(ECO_CHECKS)/flat_timing
+
 targets-eco: ir-eco flat-timing-eco
 	$(MAKE) -o $(TSP)/ir/VDD.voltage.csv targets TOP_FINAL_DEF=$(ECO_FINAL).def TOP_LAYOUT_REPORT=$(ECO_DIR)/final/layout.txt \
 	    TOP_IR_DIR=$(ECO_DIR)/ir TOP_CHAINS_REPORT=$(ECO_DIR)/insert/chains.txt FLAT_TIMING_DIR=$(ECO_CHECKS)/flat_timing \
@@ -240,7 +244,7 @@ views-check-eco: views-eco views-tsp
 	fi
 	@echo "views-check-eco: passed"
 
-.PHONY: check-eco equiv-final-eco scan-eco-sim xcheck-eco flat-timing-eco ir-eco targets-eco views-eco views-check-eco
+.PHONY: check-eco equiv-final-eco scan-eco-sim xcheck-eco flat-timing-eco budget-check-old-eco ir-eco targets-eco views-eco views-check-eco
 
 # Global-route baseline: the nets that the ECO routes again, routed again on release 1.0 alone
 congestion-eco: $(ECO_DIR)/insert/insert.odb

@@ -424,32 +424,49 @@ foreach {name pattern} $classes {
 }
 close $class_file
 
-# Compare each partition's port budgets with what the top gives its ports
-# This is a report and fails nothing, because the top's timing already takes
-# each partition's own timing view, and the slack above judges the whole path.
-# A budget counts from the mean of the early and late clock arrival at the
-# partition's registers, as the partition's constraints take it. An input's
-# figure is its arrival there; an output's is the time that the top's path
-# from the port needs, found from the required time at the port.
+# Report named paths, to trace a change between two layouts
+# FLAT_TRACE, when set, holds pairs of a pin that the path goes through and its endpoint.
+if {[info exists env(FLAT_TRACE)] && $env(FLAT_TRACE) ne ""} {
+    file delete $out/$label.trace.rpt
+    foreach {through to} $env(FLAT_TRACE) {
+        report_checks -through [pin_or_port $through] -to [pin_or_port $to] -path_delay max -digits 3 \
+            -fields {input_pin slew cap fanout} -format full_clock_expanded >> $out/$label.trace.rpt
+    }
+}
+
+# Measure what the top gives each partition's port groups
+# scripts/budget_check.py judges these figures against a budget file, so that
+# the same run can be compared with the budgets of any release. The port groups
+# are the input and output delays of FLAT_QUARTER_SDC. A budget counts from the
+# mean of the early and late clock arrival at the partition's registers, as the
+# partition's constraints take it. An input's figure is its arrival there; an
+# output's is the time that the top's path from the port needs, found from the
+# required time at the port. The worst path of each group is kept for reading.
 proc timed {value} {
     return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
-set over_budget {}
-if {$hierarchy && $mode eq "func"} {
-    set quarter_sdc [required FLAT_QUARTER_SDC]
-    set stream [open $quarter_sdc]
-    set budgets {}
+# Return the port groups of a partition's constraints, each with its direction and budgets
+proc port_groups {file} {
+    set stream [open $file]
+    set groups {}
     foreach line [split [read $stream] \n] {
         if {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) (\S+) \[get_ports (\{[^\}]*\}|\S+)\]\s*$} $line -> direction kind value ports]} {
             set ports [string trim $ports "{}"]
-            dict set budgets $ports direction $direction
-            dict set budgets $ports $kind $value
+            dict set groups $ports direction $direction
+            dict set groups $ports $kind $value
+        } elseif {[regexp {^\s*set_(input|output)_delay} $line]} {
+            error "flat timing: unparsed port delay in $file: $line"
         }
     }
     close $stream
-    if {[dict size $budgets] == 0} {
-        error "flat timing: no port budget found in $quarter_sdc"
+    if {[dict size $groups] == 0} {
+        error "flat timing: no port budget found in $file"
     }
+    return $groups
+}
+if {$hierarchy && $mode eq "func"} {
+    set quarter_sdc [required FLAT_QUARTER_SDC]
+    set groups [port_groups $quarter_sdc]
     set stream [open $sdc_file]
     set text [read $stream]
     close $stream
@@ -459,8 +476,11 @@ if {$hierarchy && $mode eq "func"} {
         }
     }
     set period [get_property [get_clocks $main_clock] period]
-    set budget_file [open $out/$label.budgets w]
-    puts $budget_file [format "%-12s %-40s %-6s %8s %8s %8s %8s  %s" partition ports way max_budget max_used min_budget min_used verdict]
+    set figure_file [open $out/$label.port_figures.new w]
+    puts $figure_file "# port groups of $quarter_sdc; figures in ns from the mean clock arrival at the copy's registers"
+    puts $figure_file [format "%-12s %-6s %8s %8s  %s" partition way max_used min_used ports]
+    file delete $out/$label.port_paths.rpt
+    set timed_groups 0
     foreach partition $partitions {
         set clock_pins {}
         foreach pin $flops {
@@ -468,53 +488,116 @@ if {$hierarchy && $mode eq "func"} {
                 lappend clock_pins $pin
             }
         }
+        if {[llength $clock_pins] == 0} {
+            error "flat timing: no register of $main_clock in $partition"
+        }
         set mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}}]] / [llength $clock_pins]}]
-        dict for {ports budget} $budgets {
+        puts $figure_file [format "# %s mean clock arrival %.3f ns" $partition $mean]
+        set stream [open $out/$label.port_paths.rpt a]
+        puts $stream [format "== %s mean clock arrival %.3f ns" $partition $mean]
+        close $stream
+        dict for {ports group} $groups {
             set pins [get_pins [lmap port $ports {string cat $partition / $port}]]
+            if {[llength $pins] == 0} {
+                error "flat timing: no pin of $partition matches $ports"
+            }
             set late {}
             set early {}
+            set late_at {}
+            set early_at {}
             foreach pin $pins {
                 foreach edge {rise fall} {
                     set arrival_max [get_property $pin arrival_max_$edge]
                     set arrival_min [get_property $pin arrival_min_$edge]
-                    if {[dict get $budget direction] eq "input"} {
+                    set value_max ""
+                    set value_min ""
+                    if {[dict get $group direction] eq "input"} {
                         if {[timed $arrival_max]} {
-                            lappend late [expr {$arrival_max - $mean}]
+                            set value_max [expr {$arrival_max - $mean}]
                         }
                         if {[timed $arrival_min]} {
-                            lappend early [expr {$arrival_min - $mean}]
+                            set value_min [expr {$arrival_min - $mean}]
                         }
                     } else {
                         set slack_max [get_property $pin slack_max_$edge]
                         set slack_min [get_property $pin slack_min_$edge]
                         if {[timed $arrival_max] && [timed $slack_max]} {
-                            lappend late [expr {$period + $mean - $uncertainty(setup) - ($arrival_max + $slack_max)}]
+                            set value_max [expr {$period + $mean - $uncertainty(setup) - ($arrival_max + $slack_max)}]
                         }
                         if {[timed $arrival_min] && [timed $slack_min]} {
-                            lappend early [expr {$mean + $uncertainty(hold) - ($arrival_min - $slack_min)}]
+                            set value_min [expr {$mean + $uncertainty(hold) - ($arrival_min - $slack_min)}]
                         }
+                    }
+                    if {$value_max ne ""} {
+                        if {[llength $late] == 0 || $value_max > [tcl::mathfunc::max {*}$late]} {
+                            set late_at [list $pin $edge]
+                        }
+                        lappend late $value_max
+                    }
+                    if {$value_min ne ""} {
+                        if {[llength $early] == 0 || $value_min < [tcl::mathfunc::min {*}$early]} {
+                            set early_at [list $pin $edge]
+                        }
+                        lappend early $value_min
                     }
                 }
             }
-            if {[llength $late] == 0 && [llength $early] == 0} {
-                puts $budget_file [format "%-12s %-40s %-6s %8s %8s %8s %8s  %s" $partition $ports [dict get $budget direction] \
-                    [dict get $budget max] - [dict get $budget min] - "not timed in this mode"]
+            if {[llength $late] == 0 || [llength $early] == 0} {
+                if {[llength $late] > 0 || [llength $early] > 0} {
+                    error "flat timing: $partition $ports is timed for one of setup and hold only"
+                }
+                puts $figure_file [format "%-12s %-6s %8s %8s  %s" $partition [dict get $group direction] - - $ports]
                 continue
             }
+            incr timed_groups
             set used_max [tcl::mathfunc::max {*}$late]
             set used_min [tcl::mathfunc::min {*}$early]
-            set verdict within
-            if {$used_max > [dict get $budget max] || $used_min < [dict get $budget min]} {
-                set verdict over
-                lappend over_budget "$partition $ports"
+            puts $figure_file [format "%-12s %-6s %8.3f %8.3f  %s" $partition [dict get $group direction] $used_max $used_min $ports]
+            # The worst path through the pin and edge that sets each figure
+            foreach kind {max min} at [list $late_at $early_at] used [list $used_max $used_min] {
+                lassign $at pin edge
+                set stream [open $out/$label.port_paths.rpt a]
+                puts $stream [format "== %s %s, %s figure %.3f ns at %s (%s)" $partition $ports $kind $used [get_full_name $pin] $edge]
+                close $stream
+                report_checks -${edge}_through $pin -path_delay $kind -digits 3 -fields {input_pin slew cap fanout} >> $out/$label.port_paths.rpt
             }
-            puts $budget_file [format "%-12s %-40s %-6s %8.3f %8.3f %8.3f %8.3f  %s" $partition $ports [dict get $budget direction] \
-                [dict get $budget max] $used_max [dict get $budget min] $used_min $verdict]
         }
     }
-    close $budget_file
-    dict set figures ports_over_budget [llength $over_budget]
-    puts "flat timing: $label [llength $over_budget] partition port groups over budget"
+    close $figure_file
+    if {$timed_groups == 0} {
+        error "flat timing: no partition port group is timed"
+    }
+    file rename -force $out/$label.port_figures.new $out/$label.port_figures
+    dict set figures port_groups_timed $timed_groups
+    puts "flat timing: $label $timed_groups partition port groups measured, see $out/$label.port_figures"
+}
+
+# Measure the partition's own worst slack on each port group
+# Run on the partition alone, with the budgets of the constraints that the run reads.
+if {!$hierarchy && $mode eq "func"} {
+    set groups [port_groups $sdc_file]
+    set slack_file [open $out/$label.port_slack.new w]
+    puts $slack_file "# port groups and budgets of $sdc_file; slack in ns"
+    puts $slack_file [format "%-6s %7s %7s %8s %8s  %s" way max min setup hold ports]
+    foreach {ports group} $groups {
+        set way [dict get $group direction]
+        set option [expr {$way eq "input" ? "-from" : "-to"}]
+        set row {}
+        foreach kind {max min} {
+            set paths [find_timing_paths $option [get_ports $ports] -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+            set worst ""
+            foreach path $paths {
+                if {$worst eq "" || [get_property $path slack] < $worst} {
+                    set worst [get_property $path slack]
+                }
+            }
+            lappend row [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+        }
+        puts $slack_file [format "%-6s %7s %7s %8s %8s  %s" $way [dict get $group max] [dict get $group min] {*}$row $ports]
+    }
+    close $slack_file
+    file rename -force $out/$label.port_slack.new $out/$label.port_slack
+    puts "flat timing: $label worst slack of each port group in $out/$label.port_slack"
 }
 
 # Write the summary

@@ -10,6 +10,18 @@ FLAT_TOP_SPEF_PREFIX ?= $(TSP)/final/tsp_
 FLAT_QUARTER_NETLIST ?= $(QUARTER_FINAL).v
 FLAT_QUARTER_SPEF_PREFIX ?= $(QUARTER_FINAL)_
 
+# Port budgets of the partition, a setting: the flat runs compare the top with
+# them and time the partition alone against them. Release 1.2's budgets stand
+# in their own file, which no flow reads (doc/partition_budgets.rst).
+BUDGET_SDC ?= constraints/tsp_quarter_budgets.sdc
+# Ports with a budget that no functional path reaches: quarter_id is tied at
+# the top, and false paths cut the scan ports in the functional mode.
+BUDGET_UNTIMED = quarter_id[*] scan_in[*] scan_out[*]
+# $(call budget_check,DIR,SDC,LABEL) judges the figures of the func runs in DIR
+budget_check = python3 scripts/budget_check.py --sdc $2 --label "$3" \
+    --slow $1/func_$(SLOW_CORNER).port_figures --fast $1/func_$(FAST_CORNER).port_figures \
+    --untimed $(BUDGET_UNTIMED) --out $1/budgets.txt
+
 # Mode and corner of a run such as func_ss_100C_1v60
 flat_mode = $(word 1,$(subst _, ,$1))
 flat_corner = $(patsubst $(call flat_mode,$1)_%,%,$1)
@@ -23,7 +35,7 @@ echo "flat-timing: $1 started, log in $2/$1.log"; \
 if env FLAT_MODE=$(call flat_mode,$1) FLAT_CORNER=$(call flat_corner,$1) FLAT_OUT=$2 FLAT_HIERARCHY=$3 \
     FLAT_SDC=$4 FLAT_CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call flat_corner,$1).lib FLAT_SRAM_LIBS="$(SRAM_LIBS)" \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_PREFIX)$(call flat_corner,$1).spef \
-    FLAT_QUARTER_NETLIST=$(FLAT_QUARTER_NETLIST) FLAT_QUARTER_SDC=$(QUARTER_FUNC_SDC) FLAT_QUARTER_SPEF=$(FLAT_QUARTER_SPEF_PREFIX)$(call flat_corner,$1).spef \
+    FLAT_QUARTER_NETLIST=$(FLAT_QUARTER_NETLIST) FLAT_QUARTER_SDC=$(BUDGET_SDC) FLAT_QUARTER_SPEF=$(FLAT_QUARTER_SPEF_PREFIX)$(call flat_corner,$1).spef \
     FLAT_TEST_RUN=0 THREADS=$(THREADS) $(LAYOUT) scripts/flat_timing.tcl > $2/$1.log 2>&1; then \
     grep "^flat timing: $1 passed" $2/$1.log; \
 else \
@@ -31,21 +43,49 @@ else \
 fi;
 endef
 
-# Flat timing of the top with the four partitions
+# Flat timing of the top with the four partitions, and the port budget check
+# The budget check fails when a copy's port group takes more than its budget
+# (doc/checks.rst, Port budgets).
 flat-timing:
 	@mkdir -p $(FLAT_TIMING_DIR)
-	@failed=0; \
+	@failed=0; rm -f $(FLAT_TIMING_DIR)/budgets.txt; \
 	$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(FLAT_TIMING_DIR),1,$(if $(filter func,$(call flat_mode,$(run))),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC)))) \
 	for run in $(FLAT_RUNS); do \
 	    [ -f $(FLAT_TIMING_DIR)/$$run.summary ] && sed "s/^/    $$run /" $(FLAT_TIMING_DIR)/$$run.summary; \
 	done; \
+	$(call budget_check,$(FLAT_TIMING_DIR),$(BUDGET_SDC),$(FLAT_TIMING_DIR)) > /dev/null || failed=1; \
+	tail -1 $(FLAT_TIMING_DIR)/budgets.txt; \
 	exit $$failed
 
+# The budget check must fail with release 1.0's budgets on the figures of a
+# top whose groups exceed them, and for that reason alone; it passes only then.
+BUDGET_OLD_SDC = $(QUARTER_FUNC_SDC)
+budget-check-old:
+	@mkdir -p $(FLAT_TIMING_DIR)/budget_old
+	@rm -f $(FLAT_TIMING_DIR)/budget_old/budgets.txt
+	@cp $(FLAT_TIMING_DIR)/func_$(SLOW_CORNER).port_figures $(FLAT_TIMING_DIR)/func_$(FAST_CORNER).port_figures \
+	    $(FLAT_TIMING_DIR)/budget_old/
+	@status=0; $(call budget_check,$(FLAT_TIMING_DIR)/budget_old,$(BUDGET_OLD_SDC),$(FLAT_TIMING_DIR) with $(BUDGET_OLD_SDC)) \
+	    > /dev/null || status=$$?; \
+	tail -1 $(FLAT_TIMING_DIR)/budget_old/budgets.txt; \
+	if [ $$status -eq 1 ] && grep -q "^budget check: FAIL, [1-9][0-9]* of [0-9]* port groups over budget" \
+	        $(FLAT_TIMING_DIR)/budget_old/budgets.txt; then \
+	    echo "budget-check-old: failed as it must, see $(FLAT_TIMING_DIR)/budget_old/budgets.txt"; \
+	else \
+	    echo "budget-check-old: exit $$status, not a miss of the budgets, so the check does not see it"; exit 1; \
+	fi
+
 # The same script on the partition alone, beside the flow's own routed timing
+# The func runs read the budget setting, so they give the partition's worst
+# slack on each port group at those budgets (func_<corner>.port_slack); the
+# flow's own timing reads the partition's flow constraints.
 flat-timing-quarter:
 	@mkdir -p $(FLAT_TIMING_DIR)/quarter
 	@failed=0; \
-	$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(FLAT_TIMING_DIR)/quarter,0,$(if $(filter func,$(call flat_mode,$(run))),$(QUARTER_FUNC_SDC),$(QUARTER_SHIFT_SDC)))) \
+	$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(FLAT_TIMING_DIR)/quarter,0,$(if $(filter func,$(call flat_mode,$(run))),$(BUDGET_SDC),$(QUARTER_SHIFT_SDC)))) \
+	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    [ -f $(FLAT_TIMING_DIR)/quarter/func_$$corner.port_slack ] && sed "s/^/    func_$$corner /" $(FLAT_TIMING_DIR)/quarter/func_$$corner.port_slack; \
+	done; \
 	for run in $(FLAT_RUNS); do \
 	    [ -f $(FLAT_TIMING_DIR)/quarter/$$run.summary ] && awk -v run=$$run \
 	        'NR == FNR {flat[$$1] = $$2; next} {printf "    %s %s %s: %s here, %s in the flow\n", run, $$1, $$2, flat[$$1 "_" $$2], $$3}' \
@@ -88,4 +128,4 @@ targets: $(TSP)/ir/VDD.voltage.csv
 	    --flat-summaries $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING_DIR)/$(run).summary) \
 	    --top-ir $(TOP_IR_DIR) --quarter-signoff $(QUARTER_SIGNOFF_REPORT)
 
-.PHONY: ir-quarter flat-timing flat-timing-quarter targets
+.PHONY: ir-quarter flat-timing budget-check-old flat-timing-quarter targets
