@@ -55,3 +55,42 @@ scan-top-sim: $(TSP_FINAL).odb $(QUARTER_FINAL).odb
 	    --hold scan_en=1 --hold rst_n=1 --hold reg_rst_n=1 --simulator '$(SIMULATE_NETLIST_LIST)'
 
 .PHONY: scan-top-sim
+
+# Layouts of the releases, shown unchanged
+# Each digest file was written by scripts/layout_digest.py take from a build of
+# a release commit, which its header names; the digests leave out the dates.
+# The partition signed off against release 1.2's budgets must be release 1.0's.
+LAYOUT_DIGESTS_1_0 = tests/cases/layout_digests_1_0.txt
+LAYOUT_DIGESTS_1_1 = tests/cases/layout_digests_1_1.txt
+LAYOUT_FILES_1_0 = quarter_def=$(QUARTER_FINAL).def quarter_gds=$(QUARTER_FINAL).gds top_def=$(TSP_FINAL).def top_gds=$(TSP_FINAL).gds
+LAYOUT_FILES_1_1 = eco_def=$(ECO_FINAL).def eco_gds=$(ECO_FINAL).gds
+LAYOUT_BAD_DIR = $(CHECKS)/layout_digest_bad
+
+layout-digest: $(QUARTER_FINAL).gds $(TSP_FINAL).gds
+	python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS_1_0) $(LAYOUT_FILES_1_0)
+
+layout-digest-eco: $(ECO_FINAL).gds
+	python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS_1_1) $(LAYOUT_FILES_1_1)
+
+# The comparison must fail on the partition with one cell moved by one site,
+# in the DEF and in the GDS, and for that reason alone.
+# $(call digest_must_fail,NAME,FILE)
+define digest_must_fail
+status=0; python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS_1_0) $1=$2 > $2.out 2>&1 || status=$$?; \
+if [ $$status -eq 1 ] && grep -q "^layout digest: FAIL $1 .* differs" $2.out; then \
+    echo "layout-digest-bad: $1 with a moved cell failed as it must"; \
+else \
+    blind=1; echo "layout-digest-bad: $1 with a moved cell gave exit $$status, see $2.out"; \
+fi;
+endef
+
+layout-digest-bad: $(QUARTER_FINAL).gds
+	@rm -rf $(LAYOUT_BAD_DIR); mkdir -p $(LAYOUT_BAD_DIR)
+	@blind=0; \
+	python3 scripts/layout_digest.py move-def $(QUARTER_FINAL).def $(LAYOUT_BAD_DIR)/moved.def || blind=1; \
+	python3 scripts/layout_digest.py move-gds $(QUARTER_FINAL).gds $(LAYOUT_BAD_DIR)/moved.gds || blind=1; \
+	$(call digest_must_fail,quarter_def,$(LAYOUT_BAD_DIR)/moved.def) \
+	$(call digest_must_fail,quarter_gds,$(LAYOUT_BAD_DIR)/moved.gds) \
+	exit $$blind
+
+.PHONY: layout-digest layout-digest-eco layout-digest-bad
