@@ -52,3 +52,20 @@ tsp_quarter,setup_slack_ns,0.441683
 tsp_quarter,synth_cells,20865
 tsp_quarter,timed_endpoints,12728
 tsp_quarter,wire_length_um,1.1333e+06
+tsp_quarter_budgets,bench_event_interval,28
+tsp_quarter_budgets,bench_header_latency,20
+tsp_quarter_budgets,bench_record_latency,46
+tsp_quarter_budgets,bench_traffic_end_ns,163607
+tsp_quarter_budgets,bench_traffic_start_ns,63815
+tsp_quarter_budgets,cell_area_um2,212116
+tsp_quarter_budgets,core_area_um2,307506
+tsp_quarter_budgets,die_area_um2,319375
+tsp_quarter_budgets,excepted_endpoints,20
+tsp_quarter_budgets,exceptions,5
+tsp_quarter_budgets,hold_slack_ns,0.086357
+tsp_quarter_budgets,period_ns,8.91
+tsp_quarter_budgets,power_mw,11.2769
+tsp_quarter_budgets,setup_slack_ns,0.246791
+tsp_quarter_budgets,synth_cells,20865
+tsp_quarter_budgets,timed_endpoints,12728
+tsp_quarter_budgets,wire_length_um,1.1333e+06

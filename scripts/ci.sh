@@ -75,8 +75,15 @@ signoff_function() {
     [ "$status" -eq 0 ] && tail -n 1 "$log_dir/$3.log" | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
+# Run some groups or checks of sign-off, passing only on a clean exit with a pass or a partial verdict
+signoff_only() {
+    local status=0
+    signoff run "$1" --only "$2" -j "$threads" --out "$3" || status=$?
+    [ "$status" -eq 0 ] && tail -n 1 "$log_dir/$4.log" | grep -qE "^SIGNOFF (PASS|PARTIAL)"
+}
+
 export threads log_dir
-export -f signoff_function
+export -f signoff_function signoff_only
 
 echo "ci: $threads threads, at most $step_limit s a step"
 
@@ -119,8 +126,16 @@ for target in floorplan-tsp pdn-tsp place-tsp check-tsp early-tsp htree-tsp cts-
     step "$(basename "${target%.odb}")" make "$target" THREADS="$threads"
 done
 
+# Release 1.0's layouts of both levels, unchanged, and the comparison's failure on a moved cell
+step layout-digest make layout-digest layout-digest-bad
+
+# Port budgets of release 1.2 in the partition's own sign-off, which fails on release 1.0's constraints
+step budgets-sdc signoff_only signoff/tsp_quarter_budgets.toml sdc "$log_dir/budgets_sdc" budgets-sdc
+
 # Flat timing and targets across both levels
 step --pending flat_timing flat-timing make flat-timing THREADS="$threads"
+step budget-check-old make budget-check-old
+step quarter-port-slack make flat-timing-quarter THREADS="$threads"
 step quarter-ir make ir-quarter THREADS="$threads"
 step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_REPORT=build/signoff_ir_quarter/report.json
 
