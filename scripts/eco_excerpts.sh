@@ -27,13 +27,18 @@ done
 grep -q "^insert: .* nets led round hit buffer 2" "$eco/insert/insert.log" \
     || { echo "eco excerpts: no corridor line in $eco/insert/insert.log"; exit 1; }
 
+# Drop the build folder from the sign-off command's "logs in" lines
+drop_folder() {
+    sed -E 's#(; logs in ).*/(signoff/[^/ ]+)$#\1\2#'
+}
+
 # Sign-off run of both releases
 echo "eco excerpts: writing $out/signoff_release_1_1.txt"
 {
     echo "make signoff from a clean checkout, releases 1.0 and 1.1"
     echo
     for level in tsp_quarter tsp tsp_counters; do
-        grep -E "^(signoff [0-9]|PASS|FAIL|N/A|OPEN|SIGNOFF)" "$build/signoff/$level.log"
+        grep -E "^(signoff [0-9]|PASS|FAIL|N/A|OPEN|SIGNOFF)" "$build/signoff/$level.log" | drop_folder
         echo
     done
     grep -E "^signoff: " "$make_log" || echo "eco excerpts: no check results in $make_log"

@@ -20,6 +20,12 @@ for run in $runs; do
         [ -s "$build/checks/flat_timing/$run.$kind" ] || { echo "excerpts: flat timing $run.$kind is missing"; exit 1; }
     done
 done
+[ -s "$build/checks/flat_timing/budgets.txt" ] || { echo "excerpts: the budget check's report is missing"; exit 1; }
+
+# Drop the build folder from the sign-off command's "logs in" lines
+drop_folder() {
+    sed -E 's#(; logs in ).*/(signoff/[^/ ]+)$#\1\2#'
+}
 
 # Sign-off run
 echo "excerpts: writing $out/signoff_clean.txt"
@@ -28,7 +34,7 @@ echo "excerpts: writing $out/signoff_clean.txt"
     grep -E "^(make signoff|commit|started|finished)" "$make_log" || true
     echo
     for level in tsp_quarter tsp; do
-        grep -E "^(signoff [0-9]|PASS|FAIL|N/A|OPEN|SIGNOFF)" "$build/signoff/$level.log"
+        grep -E "^(signoff [0-9]|PASS|FAIL|N/A|OPEN|SIGNOFF)" "$build/signoff/$level.log" | drop_folder
         echo
     done
     grep -E "^signoff: " "$make_log" || echo "excerpts: no check results in $make_log"
@@ -55,15 +61,13 @@ echo "excerpts: writing $out/flat_timing.txt"
     for run in $runs; do
         echo
         echo "== $run"
-        grep -E "^(setup_wns|setup_tns|hold_wns|hold_tns|unconstrained_endpoints|unclocked_registers|clock_flops|clock_insertion|clock_skew|tap_spread_late|tap_spread_early|ghost_hold_wns|ports_over_budget) " \
+        grep -E "^(setup_wns|setup_tns|hold_wns|hold_tns|unconstrained_endpoints|unclocked_registers|clock_flops|clock_insertion|clock_skew|tap_spread_late|tap_spread_early|ghost_hold_wns|port_groups_timed) " \
             "$build/checks/flat_timing/$run.summary"
         echo
         cut -c1-41 "$build/checks/flat_timing/$run.classes"
     done
-    for run in func_ss_100C_1v60 func_ff_n40C_1v95; do
-        echo
-        echo "== $run port budgets"
-        grep -v "not timed" "$build/checks/flat_timing/$run.budgets"
-    done
+    echo
+    echo "== port budgets (checks/flat_timing/budgets.txt)"
+    grep -v "not timed" "$build/checks/flat_timing/budgets.txt" | sed -E 's#^(slow|fast)( corner figures ).*/#\1\2#'
 } > "$out/flat_timing.txt"
 echo "excerpts: done"
