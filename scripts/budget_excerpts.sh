@@ -62,6 +62,15 @@ echo "budget excerpts: writing $out/partition_budgets.txt"
         echo "== partition alone, func_$corner, worst slack of each port group at the release 1.2 budgets (make flat-timing-quarter)"
         drop_folder < "$build/checks/flat_timing/quarter/func_$corner.port_slack"
     done
+    for top in "release 1.0:$build/checks/flat_timing:$build/tsp/final/tsp.def" \
+        "release 1.1:$eco/checks/flat_timing:$eco/final/tsp.def"; do
+        IFS=: read -r name folder def <<< "$top"
+        echo
+        echo "== $name top, split of each group's worst path at ss_100C_1v60 (scripts/budget_split.py), ns and um"
+        python3 scripts/budget_split.py --paths "$folder/func_ss_100C_1v60.port_paths.rpt" --def "$def" \
+            --out "$folder/budget_split.tsv" > /dev/null
+        drop_folder < "$folder/budget_split.tsv"
+    done
     echo
     echo "== layout digests and the budget checks that must fail, from the make log"
     grep -E "^(layout digest: |layout-digest-bad: |budget-check-old: )" "$make_log" | drop_folder

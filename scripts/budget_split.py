@@ -69,7 +69,6 @@ def sections(path):
 # output it is the mean less the capture arrival. These, with the top's parts and the setup,
 # add up to the group's figure within the part of the boundary wire inside the partition.
 def split(section, mean, places):
-    partition = section['partition'] + '/'
     lines = section['lines']
     networks = [float(m.group(1)) for m in (NETWORK.match(line) for line in lines) if m]
     if len(networks) != 2:
@@ -86,9 +85,11 @@ def split(section, mean, places):
         if match:
             fanout, _, _, delay, _, _, pin, cell = match.groups()
             rows.append({'delay': float(delay), 'pin': pin, 'cell': cell, 'output': fanout is not None,
-                         'inside': pin.startswith(partition)})
+                         'inside': re.match(r'u_quarter\d+/', pin) is not None})
     if len(rows) < 3:
         raise SplitError(f'{section["partition"]} {section["ports"]}: no path rows')
+    if rows[0]['inside'] and rows[-1]['inside']:
+        return None
     parts = dict(top_cells=0.0, hold_cells=0.0, top_wires=0.0, boundary=0.0, partition=0.0)
     slowest = (0.0, '')
     top_instances = []
@@ -156,6 +157,9 @@ def main():
             if section['partition'] not in means:
                 raise SplitError(f'no mean arrival for {section["partition"]}')
             parts = split(section, means[section['partition']], places)
+            if parts is None:
+                print(f'budget split: {section["partition"]} {section["ports"]} runs between two partitions, left out')
+                continue
             rows.append((section, parts))
         if not rows:
             raise SplitError(f'{args.paths}: no max path section')
