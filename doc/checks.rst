@@ -32,9 +32,21 @@ Continuous integration
    * - ``floorplan-tsp`` to ``gds-tsp``
      - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``, ``htree-tsp``, ``cts-tsp``, ``groute-tsp``, ``route-tsp``, ``build/tsp/eco/eco.odb`` (the top's own repair stage of release 1.0; ``make eco-tsp`` builds release 1.1's ECO), ``final-tsp``, ``gds-tsp``
      - each stage passes: the global routes end clean, the router leaves no violation, and the routed top has no negative slack and no limit violation in either mode at either corner
+   * - ``layout-digest``
+     - ``make layout-digest layout-digest-bad``
+     - the partition's and the top's DEF and GDS equal release 1.0's, and the comparison fails on a moved cell (section Checks of release 1.2)
+   * - ``budgets-sdc``
+     - ``signoff run signoff/tsp_quarter_budgets.toml --only sdc``
+     - the run exits 0 with ``SIGNOFF PASS`` or ``PARTIAL``
    * - ``flat-timing``
      - ``make flat-timing``
-     - flat timing passes (below)
+     - flat timing passes (below), with every partition port group within release 1.2's budgets
+   * - ``budget-check-old``
+     - ``make budget-check-old``
+     - the budget check fails with release 1.0's budgets, for groups over budget
+   * - ``quarter-port-slack``
+     - ``make flat-timing-quarter``
+     - the partition's four runs pass against release 1.2's budgets
    * - ``quarter-ir``
      - ``make ir-quarter``, sign-off's ``ir`` check alone on the routed partition
      - the partition's static drop is judged, for the targets
@@ -153,15 +165,15 @@ A run fails when an input is missing, when a timed driver lacks parasitics, when
 
 Each run also writes the worst setup and hold path of every class of path into ``<mode>_<corner>.classes``, with the paths in full in ``<mode>_<corner>.class_paths.rpt``. The classes are the ghost paths, the vote broadcast, the configuration bus, the candidates, the road-map and hit-buffer reads, the SRAM writes, both directions of the register port's crossing, the stub inputs, the track outputs, the register port's own ports, the resets, the readout and the partitions' insides, and in ``shift`` the scan inputs and outputs. A class that no path reaches fails the run, because its pattern is then wrong. With the register port's input delays deleted from the constraints, ``func_ss_100C_1v60`` failed with ``no path in class register_port_inputs``. ``runs/margins.rst`` gives the classes of the signed-off layouts.
 
-The ``func`` runs also compare each partition's port budgets (the input and output delays of ``constraints/tsp_quarter_func.sdc``) with what the top gives each copy's ports, in ``<mode>_<corner>.budgets``. That table is a report and fails nothing, because the slacks above already judge every path whole. ``doc/partition_budgets.rst``, Budgets at the final layout, gives it.
+The ``func`` runs also measure what the top gives each copy's port groups, in ``func_<corner>.port_figures``, with the worst path behind each figure in ``func_<corner>.port_paths.rpt``. The port budget check of section Port budgets judges them. With ``FLAT_TRACE`` set to pairs of a pin and an endpoint, each run also reports those paths in full in ``<mode>_<corner>.trace.rpt``, for tracing a change between two layouts with ``scripts/path_diff.py``.
 
-``make flat-timing-quarter`` runs the same script on the partition alone and prints its figures beside those of the flow's routed timing. On the partition of the first sign-off both gave the same setup and hold slack in all four runs (for example +0.372 and +0.496 ns in ``func`` at ``ss_100C_1v60``).
+``make flat-timing-quarter`` runs the same script on the partition alone and prints its figures beside those of the flow's routed timing. Its ``func`` runs read the budget file ``BUDGET_SDC``, release 1.2's by default, and write the partition's worst setup and hold slack on each port group to ``func_<corner>.port_slack``. With release 1.0's constraints it gave the flow's own setup and hold slack in all four runs (for example +0.372 and +0.496 ns in ``func`` at ``ss_100C_1v60`` on the partition of the first sign-off). With release 1.2's budgets its ``func`` slacks are lower than the flow's, which times release 1.0's budgets.
 
 To see a run fail, leave out the candidates' output delays::
 
     mkdir -p build/checks/flat_timing/bad
-    sed '/cand_valid cand_data/d' constraints/tsp_quarter_func.sdc > build/checks/flat_timing/bad/tsp_quarter_func.sdc
-    make flat-timing-quarter QUARTER_FUNC_SDC=build/checks/flat_timing/bad/tsp_quarter_func.sdc \
+    sed '/cand_valid cand_data/d' constraints/tsp_quarter_budgets.sdc > build/checks/flat_timing/bad/tsp_quarter_budgets.sdc
+    make flat-timing-quarter BUDGET_SDC=build/checks/flat_timing/bad/tsp_quarter_budgets.sdc \
         FLAT_TIMING_DIR=build/checks/flat_timing/bad
 
 Both ``func`` runs then failed with 17 unconstrained endpoints. With a partition SPEF from which one net was deleted (``FLAT_QUARTER_SPEF_PREFIX``), the run failed on a driver without parasitics. With the placed top's netlist and no top SPEF, every run failed. On the routed top, flat timing found a setup miss of 0.080 ns from the register port's held write data into quarter 2's shift table, which the top timed with the partition's view did not show (``runs/tsp_routing.rst``).
@@ -484,7 +496,48 @@ The wrap bench is not listed as an ``[[extra_bench]]`` of ``signoff/tsp_counters
 
 Survivor 100 is release 1.0's ``decode_step`` mutant, which the patch moves from line 275 to line 293. ``make miter-mutant-decode-step-eco`` proves it equivalent on the patched ``tsp_config`` with the miter of section Equivalent mutants (35 s).
 
-CI does not build the ECO's layout, because release 1.0's flow already takes 28 of its 30 minutes; ``make signoff`` builds it and runs every check above. A run of ``make ci`` from a fresh clone of commit ``34a5123``, with an empty build folder and an empty ``HOME``, passed all 33 steps in 29 minutes with 4 threads, beside the clean ``make signoff`` of the same commit (``eco-function`` ran beside the flow and was collected at the end). The run before it, at ``0ac497a``, passed 32 steps in 28 minutes.
+CI does not build the ECO's layout; ``make signoff`` builds it and runs every check above. A run of ``make ci`` from a fresh clone of commit ``34a5123``, with an empty build folder and an empty ``HOME``, passed all 33 steps in 29 minutes with 4 threads, beside the clean ``make signoff`` of the same commit (``eco-function`` ran beside the flow and was collected at the end). The run before it, at ``0ac497a``, passed 32 steps in 28 minutes.
+
+Checks of release 1.2
+---------------------
+
+Release 1.2 gives the partition new port budgets that both released tops and release 1.0's partition layout meet (``doc/partition_budgets.rst``, Release 1.2 split). No layout changes, and these checks show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Passes when
+   * - port budgets
+     - ``make flat-timing`` (CI step ``flat-timing``), ``make flat-timing-eco``
+     - every timed port group of every copy is within its budget in ``BUDGET_SDC`` on the top of release 1.0 and of release 1.1 (section Port budgets)
+   * - port budgets, bad input
+     - ``make budget-check-old`` (CI step ``budget-check-old``), ``make budget-check-old-eco``
+     - the budget check fails with release 1.0's budgets on the figures of each top, and fails for groups over budget, not for a fault of its inputs
+   * - partition slack per port group
+     - ``make flat-timing-quarter`` (CI step ``quarter-port-slack``)
+     - the four runs pass; ``func_<corner>.port_slack`` gives the worst slack of each group at the budgets of ``BUDGET_SDC``
+   * - the partition's sign-off at the new budgets
+     - ``signoff run signoff/tsp_quarter_budgets.toml`` (in ``make signoff``; CI step ``budgets-sdc`` runs its ``sdc`` check)
+     - ``SIGNOFF PASS``; its ``sdc`` check fails when the configuration names ``constraints/tsp_quarter_func.sdc``
+   * - layouts unchanged
+     - ``make layout-digest`` (CI step ``layout-digest``), ``make layout-digest-eco``
+     - the DEF and GDS of the partition and of the top that make builds have the digests of release 1.0's build, and the ECO's those of release 1.1's (``tests/cases/layout_digests_1_0.txt``, ``layout_digests_1_1.txt``)
+   * - layouts unchanged, bad input
+     - ``make layout-digest-bad`` (CI step ``layout-digest``)
+     - the comparison fails on a copy of the partition's DEF with one cell moved by one site, and on a copy of its GDS with one cell reference moved by 0.46 um
+
+A run of ``make ci`` from a fresh clone of commit ``1b1a05d``, with an empty build folder and an empty ``HOME``, passed all 37 steps in 32 minutes with 4 threads, beside the clean ``make signoff`` of the same commit. The new steps took 17 s (``layout-digest``), 118 s (``budgets-sdc``, ``SIGNOFF PARTIAL`` with its ``sdc`` check passed), under 1 s (``budget-check-old``) and 3 s (``quarter-port-slack``).
+
+Port budgets
+~~~~~~~~~~~~
+
+``scripts/budget_check.py`` reads the budgets (the input and output delays from the mean arrival) from a partition constraint file and the figures of both ``func`` runs. A group fails when its maximum at ``ss_100C_1v60`` exceeds its max budget or its minimum at ``ff_n40C_1v95`` falls below its min budget. The report, ``budgets.txt`` in the flat timing folder, lists the other corner beside each figure. The check also fails on a missing file, a line that it cannot read, a group without figures or without a budget, and a group timed at one corner only. ``quarter_id``, ``scan_in`` and ``scan_out`` may go untimed, because the top ties the first and false paths cut the others in ``func``.
+
+With release 1.0's budgets the check fails on the tops of both releases with six groups over (``runs/partition_budgets.rst``), which ``make budget-check-old`` and ``make budget-check-old-eco`` require. With the header line of a figure file deleted it stopped with an error at the first line of figures, without the untimed ports named it stopped at ``quarter_id[*] is not timed``, and with a budget that is not a number it stopped at that line. An error exits with 2, which also fails ``make budget-check-old``, since that target wants a miss of the budgets.
+
+The layout digests are taken by ``scripts/layout_digest.py take`` on a build of the release commit, which each digest file names. A DEF's digest leaves out its comment lines, and a GDS's reads the dates of the library and of each structure as zeros. Builds with 4, 6 and 8 threads gave the same digests.
 
 Results
 -------

@@ -177,3 +177,43 @@ The plan of the release 1.1 ECO was reviewed in the same way before the change w
      - low
      - The interface document and the integration notes state both differences.
      - the interface document (sections Register map and Scan), the integration notes, and the scan shift simulation of the ECO database
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2 closes the partition's port budgets that the routed top exceeds while both released layouts stay as they are. It was reviewed in the same way, against the budget documents, constraints, flat timing figures and sign-off configurations, before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The candidates of ``u_quarter0`` take 5.332 ns against a budget of 5.0 ns on release 1.0's top. A new top ECO brought under the old budget leaves the tops of releases 1.0 and 1.1 at 5.332 ns, so a budget check on them, which CI runs on release 1.0's top, fails on every landing.
+     - high
+     - Both tops stay as released. Each group over budget is closed by a new split of the cycle that both tops and the released partition meet. A top ECO is not part of this release.
+     - the budget check of ``make flat-timing`` and ``make flat-timing-eco`` on the tops of both releases, which fails with the budgets of release 1.0 (``make budget-check-old``, ``make budget-check-old-eco``)
+   * - B2
+     - A top ECO that moves the capture registers of ``u_merge`` toward ``u_quarter0`` fails the placement and clock-tree keeps and a goal of no moved cell.
+     - medium
+     - Not applicable, since the top is not changed (B1).
+     - not applicable
+   * - B3
+     - A configuration that signs off the partition database that make builds, with its frozen start at that same file, passes whatever the layout is, yet would be cited as proof that release 1.0's layout is unchanged.
+     - high
+     - The DEF and GDS that make builds are compared with digests of a build of release 1.0's commit, with the dates left out. The comparison fails on a copy with one cell moved.
+     - ``make layout-digest``, ``make layout-digest-eco`` and ``make layout-digest-bad`` in ``make signoff``, and the first and last of them in CI
+   * - B4
+     - The budgets are the delays of the partition's functional constraints, which its synthesis and views hash, so editing them lays the partition out again. New budgets in another file are not checked if the new sign-off configuration names the old constraints, since the locked partition limits hold no port budgets.
+     - high
+     - The release 1.2 budgets stand in ``constraints/tsp_quarter_budgets.sdc``, which no flow of release 1.0 or 1.1 reads. ``signoff/tsp_quarter_budgets.toml`` names it and restates the budgets, driver and load at the release 1.2 values, and the budget comparison takes the file as a setting.
+     - the new configuration's ``sdc`` and ``slack`` checks (its ``sdc`` check fails on the old constraints, ``runs/partition_budgets.rst``), and the budget check on both tops
+   * - B5
+     - Sign-off reports the worst slack per mode and corner, not per port group, and the per-group figures of ``make flat-timing-quarter`` came from the old constraints, so a table of the partition's slack per group would be filled by subtraction.
+     - medium
+     - ``make flat-timing-quarter`` times the partition against the budget setting and writes the worst slack of each port group.
+     - ``make flat-timing-quarter`` on ``constraints/tsp_quarter_budgets.sdc``, recorded in ``runs/partition_budgets.rst``

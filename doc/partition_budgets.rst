@@ -166,66 +166,90 @@ These figures rest on placement parasitics and ideal clocks, so they are estimat
 Budgets at the final layout
 ---------------------------
 
-The flat timing runs (``make flat-timing``, ``scripts/flat_timing.tcl``) measure what the routed top gives each partition's ports and write it beside each budget in ``build/checks/flat_timing/func_<corner>.budgets``. An input's figure is its arrival at the partition's pin, and an output's is the time that the top's path from the pin needs, found from the required time at the pin. Both count from the mean of the early and late clock arrival at that copy's registers, as the budgets do. The figures below are those of the clean run in ``runs/signoff_clean.rst``, for ``u_quarter0`` to ``u_quarter3`` in that order. The maximum is taken at ``ss_100C_1v60`` and the minimum at ``ff_n40C_1v95``.
+The flat timing runs (``make flat-timing``, ``scripts/flat_timing.tcl``) measure what the routed top gives each copy's port groups and write it to ``build/checks/flat_timing/func_<corner>.port_figures``, with the worst path behind each figure in ``func_<corner>.port_paths.rpt``. An input's figure is its arrival at the partition's pin, and an output's is the time that the top's path from the pin needs, found from the required time at the pin. Both count from the mean of the early and late clock arrival at that copy's registers, as the budgets do.
+
+The budget check (``scripts/budget_check.py``) then compares each group's maximum at ``ss_100C_1v60`` with its max budget and its minimum at ``ff_n40C_1v95`` with its min budget, and fails ``make flat-timing`` when a group is over. The budget file is a setting, ``BUDGET_SDC``, which defaults to release 1.2's ``constraints/tsp_quarter_budgets.sdc``. ``make flat-timing-eco`` runs the same check on release 1.1's top. ``make budget-check-old`` and ``make budget-check-old-eco`` must see the check fail with release 1.0's budgets on the figures of each top, and fail if it passes.
+
+With release 1.0's budgets, six port groups are over on the tops of both releases: the candidates of ``u_quarter0``, the configuration inputs of ``u_quarter1`` and ``u_quarter2``, and ``cfg_rdata`` of ``u_quarter1`` to ``u_quarter3``. Every path still met timing, because the partition's inside had more margin than the excess. A first attempt raised the three budgets to 4.6, 5.8 and 5.6 ns and closed the partition against them. The partition closed, but the top, placed anew around the new timing views, left one global-route edge over capacity, so that attempt was not taken (``runs/closure_findings.rst``). The causes of each group are in ``runs/partition_budgets.rst``.
+
+Release 1.2 split
+-----------------
+
+Release 1.2 derives the three budgets anew and keeps both released layouts. The partition's layout stays release 1.0's, and the tops stay those of releases 1.0 and 1.1, so the new split must fit what both already have. For each group, the budget may go no lower than the worst figure of the four copies on either top, and no higher than the budget at which the released partition's own slack on that group falls to zero. The new budget is put in the middle of that window, rounded to the nearest 0.05 ns, so that the top and the partition each keep about half of it for later ECOs.
+
+The window comes from the floorplan's distances through the measured paths. The configuration bus runs 1.5 to 2.3 mm from ``u_config`` in the south-west corner to the copies in the north and east, through a tree of ten or more buffers, so the top's share reaches 4.45 ns. ``cfg_rdata`` returns over 0.3 to 2.1 mm to an OR of the four copies' words in front of ``u_config``, and a hold delay cell of about 1.2 ns sits at each capture register's input. The candidates of ``u_quarter0`` go only 0.64 mm, but they pass the merge's entry-select logic and a hold delay cell of 1.19 ns.
+
+The minimum budgets and the other groups stay as they are. Every minimum at the fast corner is at least 0.094 ns above its min budget on both tops, and every other maximum at the slow corner is within its budget, the votes of ``u_quarter2`` closest with 0.249 ns left.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget, max (ns)
-     - Top, max at ss (ns)
-     - Budget, min (ns)
-     - Top, min at ff (ns)
-     - Verdict
+     - Budget 1.0, max / min (ns)
+     - Budget 1.2, max / min (ns)
+     - Top max at ss, 1.0 / 1.1 (ns)
+     - Top min at ff, 1.0 / 1.1 (ns)
+     - Partition slack at the 1.2 budget, setup at ss / hold at ff (ns)
+     - Margin left, top / partition (ns)
    * - ``vote_data``, ``vote_start`` (in)
-     - 6.0
-     - 3.67, 5.01, 5.69, 4.61
-     - 0.0
-     - 0.23, 0.38, 0.54, 0.40
-     - within
+     - 6.0 / 0.0
+     - 6.0 / 0.0
+     - 5.687 / 5.751
+     - 0.231 / 0.240
+     - 0.530 / 0.080
+     - 0.249 / 0.530
    * - ``rst_n`` (in)
-     - 4.0
-     - 1.47, 2.77, 2.77, 1.47
-     - 0.0
-     - 0.29, 0.69, 0.68, 0.26
-     - within
+     - 4.0 / 0.0
+     - 4.0 / 0.0
+     - 2.769 / 2.786
+     - 0.264 / 0.269
+     - 0.541 / 0.156
+     - 1.214 / 0.541
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` (in)
-     - 4.0
-     - 3.48, 4.07, 4.43, 3.78
-     - 0.0
-     - 0.40, 0.74, 0.75, 0.41
-     - over in ``u_quarter1`` and ``u_quarter2``
+     - 4.0 / 0.0
+     - 4.65 / 0.0
+     - 4.434 / 4.453
+     - 0.395 / 0.400
+     - 0.221 / 0.320
+     - 0.197 / 0.221
    * - ``cfg_rdata`` (out)
-     - 4.0
-     - 3.46, 5.45, 5.30, 4.58
-     - 0.0
-     - 0.33, 0.40, 0.48, 0.35
-     - over in ``u_quarter1`` to ``u_quarter3``
+     - 4.0 / 0.0
+     - 6.15 / 0.0
+     - 5.452 / 5.434
+     - 0.331 / 0.323
+     - 0.686 / 0.190
+     - 0.698 / 0.686
    * - ``cand_valid``, ``cand_data`` (out)
-     - 5.0
-     - 5.33, 4.69, 3.82, 4.39
-     - 0.0
-     - 0.12, 0.24, 0.17, 0.10
-     - over in ``u_quarter0``
+     - 5.0 / 0.0
+     - 5.75 / 0.0
+     - 5.332 / 5.317
+     - 0.100 / 0.094
+     - 0.377 / 0.226
+     - 0.418 / 0.377
    * - ``ghost_a_out``, ``ghost_b_out`` (out)
-     - 4.6
-     - 3.31, 3.37, 3.37, 3.31
-     - 0.0
-     - 0.79 in each
-     - within
+     - 4.6 / 0.0
+     - 4.6 / 0.0
+     - 3.368 / 3.367
+     - 0.791 / 0.791
+     - 1.008 / 0.229
+     - 1.232 / 1.008
    * - ``ghost_a_in``, ``ghost_b_in`` (in)
-     - 4.6
-     - 3.15, 3.39, 3.39, 3.15
-     - -0.5
-     - 0.25, 0.23, 0.23, 0.25
-     - within
+     - 4.6 / -0.5
+     - 4.6 / -0.5
+     - 3.388 / 3.388
+     - 0.228 / 0.228
+     - 0.441 / 0.104
+     - 1.212 / 0.441
    * - ``quarter_id`` (in), ``scan_in``, ``scan_out``
-     - 0.5, 4.0, 4.0
+     - 0.5, 4.0, 4.0 / 0.0
+     - as in 1.0
      - not timed
-     - 0.0
      - not timed
+     - 0.279 / 0.325 (``quarter_id``)
      - tied at the top, and false paths in ``func``
 
-Every minimum is met with room, and the ghost inputs arrive 0.73 ns or more after the -0.5 ns that the partition was closed against. Three maxima are exceeded. The configuration bus runs up to 3 mm between ``u_config`` and the partitions in the north and east of the block, and the candidates of ``u_quarter0`` reach ``u_merge`` in the south band. In both cases the capturing register's clock, taken early with the on-chip variation derate, arrives about 0.5 ns before the partition's mean, and the top's share of the path pays for that too.
+The top's figures are the worst of the four copies, from the budget checks of the clean run in ``runs/signoff_clean.rst`` (Release 1.2), where each copy's figures at both corners are listed. The partition's slack is its worst on each group in ``make flat-timing-quarter``, which times release 1.0's partition database against ``constraints/tsp_quarter_budgets.sdc`` in the same run (``func_<corner>.port_slack``). The top's margin is the budget less the worse top's figure, and the partition's margin is its setup slack at the slow corner. The windows were 4.453 to 4.871 ns for the configuration inputs, 5.452 to 6.836 ns for ``cfg_rdata`` and 5.332 to 6.127 ns for the candidates, from the partition's slack of 0.871, 2.836 and 1.127 ns at release 1.0's budgets.
 
-The paths still meet timing, because the partition's inside has more margin than the excess. At ``ss_100C_1v60`` the partition alone leaves 0.871 ns on the configuration inputs, 2.836 ns on ``cfg_rdata`` and 1.127 ns on the candidates (``runs/margins.rst``), against excesses of 0.43, 1.45 and 0.33 ns. The top's sign-off times the partitions by their own timing views and flat timing times them by their netlists, and both pass, so the excess is not a timing miss. It means that the partition's sign-off alone no longer covers these ports. The fix is to raise the three budgets to 4.6, 5.8 and 5.6 ns and close the partition against them. That was run once: the partition closed at +0.322 ns setup and +0.077 ns hold, but the top, placed anew around the new timing views, left one global-route edge over capacity at the column gap's north mouth, so this release keeps the budgets above.
+The partition's own sign-off against these budgets is ``signoff/tsp_quarter_budgets.toml``, which reads release 1.0's partition database and ``constraints/tsp_quarter_budgets.sdc`` and restates the budgets, driver and load. Its setup slack is +0.247 ns, against +0.442 ns at release 1.0's budgets, and its hold slack is unchanged at +0.086 ns. Its ``sdc`` check fails when the configuration names release 1.0's constraints, since their budgets are below those it restates.
+
+A later change to the partition must meet these budgets in its own sign-off. Its flow still reads ``constraints/tsp_quarter_func.sdc``, which holds release 1.0's budgets, so that ``make`` rebuilds the released databases. A partition that is laid out again should take release 1.2's budgets into its flow constraints.

@@ -141,7 +141,39 @@ Flat timing of both levels (``make flat-timing`` on release 1.0 and ``make flat-
      - +0.504
      - +0.510
 
-The classes that lose most setup slack are ``road_map_reads`` (0.18 ns), ``sram_writes`` (0.10 ns) and ``config_bus`` (0.05 ns), and hold in ``track_outputs`` gains 0.12 ns at ff_n40C_1v95. These changes were not traced path by path. The worst paths of both releases are in the excerpts. Both columns come from the clean run (``runs/excerpts/eco_layer_counters.txt``).
+The classes that lose most setup slack are ``road_map_reads`` (0.18 ns), ``sram_writes`` (0.10 ns) and ``config_bus`` (0.05 ns), and hold in ``track_outputs`` gains 0.12 ns at ff_n40C_1v95. The worst paths of both releases are in the excerpts. Both columns come from the clean run (``runs/excerpts/eco_layer_counters.txt``).
+
+The loss of ``road_map_reads`` was traced later, for release 1.2. The flat runs of both releases reported the two worst paths of the class with ``FLAT_TRACE`` set, and ``scripts/path_diff.py`` compared them row by row at ``ss_100C_1v60``. The worst path changed. Release 1.0's worst path, from ``u_road_map1.u_macro`` to ``g_pair[1].u_vote.vote_offsets[6]``, lost only 0.053 ns (0.978 to 0.925 ns). The path from ``u_road_map0.u_macro`` (``dout1[8]``) to ``g_pair[0].u_vote.vote_offsets[8]`` lost 0.267 ns (1.065 to 0.798 ns) and became the worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Release 1.0 (ns)
+     - Release 1.1 (ns)
+     - Cause
+   * - ``clkbuf_7_10__f_clock_top95713`` (``clkinv_8``), launch clock
+     - 0.284
+     - 0.393
+     - six ECO clock repeaters (``eco_clock_repeater_0_0`` to ``_10_0``, ``clkbuf_16``) on its net ``clknet_7_10__f_clock_top95713``, whose load rises from 0.137 to 0.227 pF and its slew from 0.257 to 0.416 ns
+   * - ``clkbuf_leaf_90_clock_top95713`` (``buf_2``), wire and cell, to the SRAM's ``clk1``
+     - 0.369
+     - 0.461
+     - the slower input slew from the stage above
+   * - rest of the launch clock
+     - 
+     - +0.042 in all
+     - the same added load, seen up the tree
+   * - ``rebuffer84034`` and ``rebuffer84035``, data
+     - 0.408
+     - 0.440
+     - net ``net84019``, whose route is unchanged, couples to the ECO's new wires beside it (``net100368`` of the scan chain, counter nets and ``eco_clock_*`` nets): coupling from 6.4 to 21.6 fF, total 37.6 to 51.1 fF
+   * - capture clock
+     - 
+     - +0.022 in all
+     - the same added load on the upper tree
+
+The launch clock of ``u_road_map0``'s read port arrives 0.243 ns later, the data path takes 0.049 ns more and the capture clock 0.022 ns more, so the path loses 0.267 ns. The counters' leaf buffers were hung on the branch that also clocks that SRAM, so the SRAM's read is launched later and nothing on the capture side makes up for it. ``FLAT_TRACE`` and the comparison are described in ``doc/checks.rst`` (Port budgets).
 
 How the layout was closed
 -------------------------

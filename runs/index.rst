@@ -286,3 +286,23 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 212,116, 454,674, 473,467 (sign-off's count)
      - ``signoff_clean.rst``, Release 1.1
+   * - Release 1.2, budget check of both tops against release 1.2's split and against release 1.0's budgets, partition timed per port group, working build of 1b1a05d
+     - partition, top, top release 1.1
+     - flat timing
+     - +0.221 (partition's least port group), +0.354, +0.356
+     - 0
+     - +0.080, +0.082, +0.081
+     - -
+     - -
+     - -
+     - ``partition_budgets.rst``
+   * - Release 1.2, clean ``make signoff`` of the three releases (commit 1b1a05d)
+     - partition, top, top release 1.1, partition at release 1.2's budgets
+     - whole sign-off, release bars
+     - +0.442, +0.479, +0.444, +0.247
+     - 0
+     - +0.086, +0.097, +0.106, +0.086
+     - 0, 0, 145, 0
+     - 0
+     - 212,116, 454,674, 473,467, 212,116 (sign-off's count)
+     - ``signoff_clean.rst``, Release 1.2; ``partition_budgets.rst``

@@ -139,3 +139,32 @@ The figures of release 1.0 came out as in its own clean run: setup +0.442 ns and
 ``signoff run signoff/tsp_counters.toml --release`` was then run on the clean run's build, in the same clone: ``SIGNOFF PASS tsp_counters: 32 passed; not applicable: rebuilt, faults``, exit 0, in about 24 minutes with 8 threads. At a release the command counts only the design's own bench for coverage and mutants, and the figures were those of the run above.
 
 An earlier clean run, of commit ``4915d75``, started at 21:24 UTC and ended after 72 minutes with the same three verdicts (29, 31 and 32 checks passed), all 22 project checks that existed then passing, and the same figures. ``signoff run --release`` on its build also ended in ``SIGNOFF PASS tsp_counters: 32 passed``. Its mutants check of ``tsp_counters`` left two survivors in the draw, which the two checks added at ``34a5123`` answer (``doc/checks.rst``, Survivors of release 1.1), so the run was made again with them.
+
+Release 1.2
+-----------
+
+This is the run behind release 1.2. It was made from a fresh clone of commit ``1b1a05d``, with ``build`` an empty link to a folder under ``/var/cache`` and the locked limits beside the clone, by one command::
+
+    make signoff THREADS=8
+
+It started at 02:51 UTC on 2026-12-25 and finished at 04:06 UTC, after 75 minutes, with exit 0. CI ran beside it from another fresh clone (``doc/checks.rst``). It rebuilt both levels of release 1.0 from the RTL to GDS with their views and release 1.1's ECO from release 1.0's final database, ran the whole sign-off of ``tsp_quarter``, ``tsp``, ``tsp_counters`` and ``tsp_quarter_budgets`` without ``--record``, so that the record check compared each with ``runs/signoff.csv``, and then every project check of the three releases. ``runs/excerpts/signoff_release_1_2.txt`` holds every check line of the four sign-off runs and the project checks' results, and ``runs/excerpts/partition_budgets.txt`` the budget checks of both tops, the partition's slack per port group, the split of each group's worst path and the layout digests, both written by ``scripts/budget_excerpts.sh``.
+
+::
+
+    SIGNOFF PASS tsp_quarter: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tsp_counters: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS tsp_quarter_budgets: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+All 29 project checks passed, the 24 of release 1.1's run and the five of release 1.2 (``budget-check-old``, ``budget-check-old-eco``, ``layout-digest``, ``layout-digest-eco`` and ``layout-digest-bad``), and ``flat-timing``, ``flat-timing-eco`` and ``flat-timing-quarter`` now include the port budget check and the partition's slack per port group::
+
+    signoff: budget-check-old passed
+    signoff: budget-check-old-eco passed
+    signoff: layout-digest passed
+    signoff: layout-digest-eco passed
+    signoff: layout-digest-bad passed
+    signoff: 75 minutes, exit 0
+
+The figures of releases 1.0 and 1.1 came out as in their own clean runs. ``tsp_quarter_budgets``, release 1.0's partition database against release 1.2's budgets, gave setup +0.247 ns and hold +0.086 ns, with every other figure equal to ``tsp_quarter``'s. Every port group of every copy is within release 1.2's budgets on both tops, and six are over release 1.0's on both (``runs/partition_budgets.rst``). The DEF and GDS of the partition, of release 1.0's top and of release 1.1's top equal the released builds.
+
+``signoff run signoff/tsp_quarter_budgets.toml --release`` was then run on the clean run's build, in the same clone: ``SIGNOFF PASS tsp_quarter_budgets: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``, exit 0, in under 10 minutes with 8 threads, with the figures of the run above.
