@@ -2,6 +2,7 @@
 """Partition port budgets against the routed top"""
 
 import argparse
+import math
 import re
 import sys
 
@@ -35,6 +36,8 @@ def read_budgets(path):
                 group[kind] = float(value)
             except ValueError:
                 raise CheckError(f'{path}:{number}: budget {value} is not a number')
+            if not math.isfinite(group[kind]):
+                raise CheckError(f'{path}:{number}: budget {value} is not a finite number')
         elif DELAY.match(line):
             raise CheckError(f'{path}:{number}: unparsed port delay: {line.strip()}')
     if not groups:
@@ -72,6 +75,8 @@ def read_figures(path):
                     values.append(float(value))
                 except ValueError:
                     raise CheckError(f'{path}:{number}: figure {value} is not a number')
+                if not math.isfinite(values[-1]):
+                    raise CheckError(f'{path}:{number}: figure {value} is not a finite number')
         if (values[0] is None) != (values[1] is None):
             raise CheckError(f'{path}:{number}: a group timed for one of setup and hold only')
         key = (partition, ports)

@@ -19,7 +19,7 @@ set main_clock clk
 set label ${mode}_$corner
 set_thread_count [required THREADS]
 file mkdir $out
-file delete $out/$label.summary
+file delete $out/$label.summary $out/$label.port_figures $out/$label.port_paths.rpt $out/$label.port_slack
 
 # Check the inputs
 # FLAT_TEST_RUN lets a test link a top that is not routed, with no SPEF or an
@@ -576,6 +576,7 @@ if {$hierarchy && $mode eq "func"} {
 # Run on the partition alone, with the budgets of the constraints that the run reads.
 if {!$hierarchy && $mode eq "func"} {
     set groups [port_groups $sdc_file]
+    set untimed_groups {}
     set slack_file [open $out/$label.port_slack.new w]
     puts $slack_file "# port groups and budgets of $sdc_file; slack in ns"
     puts $slack_file [format "%-6s %7s %7s %8s %8s  %s" way max min setup hold ports]
@@ -594,6 +595,18 @@ if {!$hierarchy && $mode eq "func"} {
             lappend row [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
         }
         puts $slack_file [format "%-6s %7s %7s %8s %8s  %s" $way [dict get $group max] [dict get $group min] {*}$row $ports]
+        if {[lindex $row 0] eq "-" || [lindex $row 1] eq "-"} {
+            lappend untimed_groups $ports
+        }
+    }
+    # Only ports that FLAT_UNTIMED names may have no path, the scan ports cut by false paths
+    set allowed [expr {[info exists env(FLAT_UNTIMED)] ? $env(FLAT_UNTIMED) : {}}]
+    foreach ports $untimed_groups {
+        foreach port $ports {
+            if {$port ni $allowed} {
+                error "flat timing: port group $ports has no setup or hold path, and $port is not named in FLAT_UNTIMED"
+            }
+        }
     }
     close $slack_file
     file rename -force $out/$label.port_slack.new $out/$label.port_slack

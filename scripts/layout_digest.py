@@ -6,7 +6,7 @@ import re
 import struct
 import sys
 
-BGNLIB, BGNSTR, SREF, XY, ENDEL = 0x01, 0x05, 0x0A, 0x10, 0x11
+BGNLIB, BGNSTR, SREF, XY, ENDEL, SNAME = 0x01, 0x05, 0x0A, 0x10, 0x11, 0x12
 
 
 class DigestError(Exception):
@@ -146,23 +146,28 @@ def move_def(source, target):
     raise DigestError(f'{source}: no placed component found')
 
 
-# Move one cell reference 460 database units to the east, for the check's bad input
+# Move one logic cell's reference 460 database units to the east, for the check's bad input
 def move_gds(source, target):
     data = bytearray(read(source))
     in_reference = False
+    name = ''
     for position, length, kind in gds_records(bytes(data), source):
         if kind == SREF:
             in_reference = True
+            name = ''
         elif kind == ENDEL:
             in_reference = False
-        elif kind == XY and in_reference:
+        elif kind == SNAME and in_reference:
+            name = bytes(data[position + 4:position + length]).rstrip(b'\0').decode()
+        elif kind == XY and in_reference and name.startswith('sky130_fd_sc_hd__') \
+                and not any(word in name for word in ('fill', 'tap', 'decap')):
             x, y = struct.unpack('>ii', data[position + 4:position + 12])
             data[position + 4:position + 8] = struct.pack('>i', x + 460)
             with open(target, 'wb') as stream:
                 stream.write(data)
-            print(f'moved: a cell reference from ({x}, {y}) to ({x + 460}, {y}) in database units')
+            print(f'moved: a reference of {name} from ({x}, {y}) to ({x + 460}, {y}) in database units')
             return 0
-    raise DigestError(f'{source}: no cell reference found')
+    raise DigestError(f'{source}: no logic cell reference found')
 
 
 def main():

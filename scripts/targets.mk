@@ -36,7 +36,7 @@ if env FLAT_MODE=$(call flat_mode,$1) FLAT_CORNER=$(call flat_corner,$1) FLAT_OU
     FLAT_SDC=$4 FLAT_CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(call flat_corner,$1).lib FLAT_SRAM_LIBS="$(SRAM_LIBS)" \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_PREFIX)$(call flat_corner,$1).spef \
     FLAT_QUARTER_NETLIST=$(FLAT_QUARTER_NETLIST) FLAT_QUARTER_SDC=$(BUDGET_SDC) FLAT_QUARTER_SPEF=$(FLAT_QUARTER_SPEF_PREFIX)$(call flat_corner,$1).spef \
-    FLAT_TEST_RUN=0 THREADS=$(THREADS) $(LAYOUT) scripts/flat_timing.tcl > $2/$1.log 2>&1; then \
+    FLAT_UNTIMED="$(BUDGET_UNTIMED)" FLAT_TEST_RUN=0 THREADS=$(THREADS) $(LAYOUT) scripts/flat_timing.tcl > $2/$1.log 2>&1; then \
     grep "^flat timing: $1 passed" $2/$1.log; \
 else \
     failed=1; grep -E "^(flat timing: |Error)" $2/$1.log | tail -3; echo "flat-timing: $1 failed, see $2/$1.log"; \
