@@ -176,7 +176,7 @@ To see a run fail, leave out the candidates' output delays::
     make flat-timing-quarter BUDGET_SDC=build/checks/flat_timing/bad/tsp_quarter_budgets.sdc \
         FLAT_TIMING_DIR=build/checks/flat_timing/bad
 
-Both ``func`` runs then failed with 17 unconstrained endpoints. With a partition SPEF from which one net was deleted (``FLAT_QUARTER_SPEF_PREFIX``), the run failed on a driver without parasitics. With the placed top's netlist and no top SPEF, every run failed. On the routed top, flat timing found a setup miss of 0.080 ns from the register port's held write data into quarter 2's shift table, which the top timed with the partition's view did not show (``runs/tsp_routing.rst``).
+Both ``func`` runs then found 17 unconstrained endpoints and failed with ``no path in class candidates`` (run again on release 1.2's budgets, as above, on the working build of release 1.2). With a partition SPEF from which one net was deleted (``FLAT_QUARTER_SPEF_PREFIX``), the run failed on a driver without parasitics. With the placed top's netlist and no top SPEF, every run failed. On the routed top, flat timing found a setup miss of 0.080 ns from the register port's held write data into quarter 2's shift table, which the top timed with the partition's view did not show (``runs/tsp_routing.rst``).
 
 Targets across the levels
 -------------------------
@@ -517,16 +517,16 @@ Release 1.2 gives the partition new port budgets that both released tops and rel
      - the budget check fails with release 1.0's budgets on the figures of each top, and fails for groups over budget, not for a fault of its inputs
    * - partition slack per port group
      - ``make flat-timing-quarter`` (CI step ``quarter-port-slack``)
-     - the four runs pass; ``func_<corner>.port_slack`` gives the worst slack of each group at the budgets of ``BUDGET_SDC``
+     - the four runs pass; ``func_<corner>.port_slack`` gives the worst slack of each group at the budgets of ``BUDGET_SDC``, and a group without a setup or hold path fails the run unless ``BUDGET_UNTIMED`` names each of its ports
    * - the partition's sign-off at the new budgets
      - ``signoff run signoff/tsp_quarter_budgets.toml`` (in ``make signoff``; CI step ``budgets-sdc`` runs its ``sdc`` check)
-     - ``SIGNOFF PASS``; its ``sdc`` check fails when the configuration names ``constraints/tsp_quarter_func.sdc``
+     - ``SIGNOFF PASS``. Its ``sdc`` check was seen once to fail with the configuration naming ``constraints/tsp_quarter_func.sdc`` (``runs/partition_budgets.rst``, Release 1.2's budgets); no project check repeats that, since it would test the sign-off command's own check
    * - layouts unchanged
      - ``make layout-digest`` (CI step ``layout-digest``), ``make layout-digest-eco``
      - the DEF and GDS of the partition and of the top that make builds have the digests of release 1.0's build, and the ECO's those of release 1.1's (``tests/cases/layout_digests_1_0.txt``, ``layout_digests_1_1.txt``)
    * - layouts unchanged, bad input
      - ``make layout-digest-bad`` (CI step ``layout-digest``)
-     - the comparison fails on a copy of the partition's DEF with one cell moved by one site, and on a copy of its GDS with one cell reference moved by 0.46 um
+     - the comparison fails on a copy of the partition's DEF with one cell moved by one site, and on a copy of its GDS with the reference of one logic cell (not a filler, tap or decap) moved by 0.46 um
 
 A run of ``make ci`` from a fresh clone of commit ``1b1a05d``, with an empty build folder and an empty ``HOME``, passed all 37 steps in 32 minutes with 4 threads, beside the clean ``make signoff`` of the same commit. The new steps took 17 s (``layout-digest``), 118 s (``budgets-sdc``, ``SIGNOFF PARTIAL`` with its ``sdc`` check passed), under 1 s (``budget-check-old``) and 3 s (``quarter-port-slack``).
 
@@ -535,7 +535,7 @@ Port budgets
 
 ``scripts/budget_check.py`` reads the budgets (the input and output delays from the mean arrival) from a partition constraint file and the figures of both ``func`` runs. A group fails when its maximum at ``ss_100C_1v60`` exceeds its max budget or its minimum at ``ff_n40C_1v95`` falls below its min budget. The report, ``budgets.txt`` in the flat timing folder, lists the other corner beside each figure. The check also fails on a missing file, a line that it cannot read, a group without figures or without a budget, and a group timed at one corner only. ``quarter_id``, ``scan_in`` and ``scan_out`` may go untimed, because the top ties the first and false paths cut the others in ``func``.
 
-With release 1.0's budgets the check fails on the tops of both releases with six groups over (``runs/partition_budgets.rst``), which ``make budget-check-old`` and ``make budget-check-old-eco`` require. With the header line of a figure file deleted it stopped with an error at the first line of figures, without the untimed ports named it stopped at ``quarter_id[*] is not timed``, and with a budget that is not a number it stopped at that line. An error exits with 2, which also fails ``make budget-check-old``, since that target wants a miss of the budgets.
+With release 1.0's budgets the check fails on the tops of both releases with six groups over (``runs/partition_budgets.rst``, Release 1.2's budgets), which ``make budget-check-old`` and ``make budget-check-old-eco`` require. With the header line of a figure file deleted it stopped with an error at the first line of figures, without the untimed ports named it stopped at ``quarter_id[*] is not timed``, and with a budget or a figure that is not a finite number (``nan`` included) it stopped at that line. Each run deletes the figure files of an earlier run first, so the check never reads stale figures. ``make flat-timing-quarter`` with ``BUDGET_UNTIMED`` empty failed at the scan ports, which have no path in ``func``. An error exits with 2, which also fails ``make budget-check-old``, since that target wants a miss of the budgets.
 
 The layout digests are taken by ``scripts/layout_digest.py take`` on a build of the release commit, which each digest file names. A DEF's digest leaves out its comment lines, and a GDS's reads the dates of the library and of each structure as zeros. Builds with 4, 6 and 8 threads gave the same digests.
 

@@ -211,7 +211,7 @@ The plan of release 1.2 closes the partition's port budgets that the routed top 
      - The budgets are the delays of the partition's functional constraints, which its synthesis and views hash, so editing them lays the partition out again. New budgets in another file are not checked if the new sign-off configuration names the old constraints, since the locked partition limits hold no port budgets.
      - high
      - The release 1.2 budgets stand in ``constraints/tsp_quarter_budgets.sdc``, which no flow of release 1.0 or 1.1 reads. ``signoff/tsp_quarter_budgets.toml`` names it and restates the budgets, driver and load at the release 1.2 values, and the budget comparison takes the file as a setting.
-     - the new configuration's ``sdc`` and ``slack`` checks (its ``sdc`` check fails on the old constraints, ``runs/partition_budgets.rst``), and the budget check on both tops
+     - the new configuration's ``sdc`` and ``slack`` checks, whose ``sdc`` check was seen once to fail on the old constraints (``runs/partition_budgets.rst``, Release 1.2's budgets), and the budget check on both tops
    * - B5
      - Sign-off reports the worst slack per mode and corner, not per port group, and the per-group figures of ``make flat-timing-quarter`` came from the old constraints, so a table of the partition's slack per group would be filled by subtraction.
      - medium

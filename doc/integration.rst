@@ -523,7 +523,7 @@ Release 1.1 adds the layer counters as an ECO on the routed top of release 1.0 (
 Release 1.2
 -----------
 
-Release 1.2 changes nothing that you receive. The layout, the abstract and every view are those of release 1.0, or of release 1.1 if you take the layer counters, and ``make layout-digest`` and ``make layout-digest-eco`` show that the DEF and GDS that make builds are those of the released builds. The block's own port budgets of section Port budgets are unchanged.
+Release 1.2 changes no layout. ``make layout-digest`` and ``make layout-digest-eco`` show that the DEF and GDS that make builds are those of the builds of release 1.0 and of release 1.1. The views are built from those databases by the same scripts and constraints as before, so you keep the views of release 1.0, or of release 1.1 if you take the layer counters. The views themselves were not compared with the released files, only read back as before. The block's own port budgets of section Port budgets are unchanged.
 
 What changes is the split of the cycle between the top level and the partition ``tsp_quarter`` inside the block (``doc/partition_budgets.rst``, Release 1.2 split). The max budgets of the configuration inputs, ``cfg_rdata`` and the candidates rise to 4.65, 6.15 and 5.75 ns, so that the routed tops of both releases meet every partition budget, and release 1.0's partition meets them in its own sign-off (``signoff/tsp_quarter_budgets.toml``). If you or a later release change the partition, the change must be signed off against ``constraints/tsp_quarter_budgets.sdc``. A partition that meets them keeps the port paths of both tops in time, because both tops are within the same budgets. The partition's own flow still reads release 1.0's budgets in ``constraints/tsp_quarter_func.sdc``, so that make rebuilds the released databases.
 

@@ -1,7 +1,7 @@
 Partition budgets
 =================
 
-The partition ``tsp_quarter`` is hardened alone, so each of its ports gets a budget: the part of the 8.91 ns cycle that the top level may spend outside the partition. The budgets are the input and output delays of ``constraints/tsp_quarter_func.sdc``. They count from the mean clock arrival at the partition's registers, and every path also loses the setup uncertainty of 0.27 ns, which leaves 8.64 ns to share between the two levels.
+The partition ``tsp_quarter`` is hardened alone, so each of its ports gets a budget: the part of the 8.91 ns cycle that the top level may spend outside the partition. The budgets of release 1.0 are the input and output delays of ``constraints/tsp_quarter_func.sdc``, which the partition's flow reads, and this section and the next derive them. Release 1.2 raises three of them (section Release 1.2 split). They count from the mean clock arrival at the partition's registers, and every path also loses the setup uncertainty of 0.27 ns, which leaves 8.64 ns to share between the two levels.
 
 Assumptions
 -----------
@@ -170,7 +170,7 @@ The flat timing runs (``make flat-timing``, ``scripts/flat_timing.tcl``) measure
 
 The budget check (``scripts/budget_check.py``) then compares each group's maximum at ``ss_100C_1v60`` with its max budget and its minimum at ``ff_n40C_1v95`` with its min budget, and fails ``make flat-timing`` when a group is over. The budget file is a setting, ``BUDGET_SDC``, which defaults to release 1.2's ``constraints/tsp_quarter_budgets.sdc``. ``make flat-timing-eco`` runs the same check on release 1.1's top. ``make budget-check-old`` and ``make budget-check-old-eco`` must see the check fail with release 1.0's budgets on the figures of each top, and fail if it passes.
 
-With release 1.0's budgets, six port groups are over on the tops of both releases: the candidates of ``u_quarter0``, the configuration inputs of ``u_quarter1`` and ``u_quarter2``, and ``cfg_rdata`` of ``u_quarter1`` to ``u_quarter3``. Every path still met timing, because the partition's inside had more margin than the excess. A first attempt raised the three budgets to 4.6, 5.8 and 5.6 ns and closed the partition against them. The partition closed, but the top, placed anew around the new timing views, left one global-route edge over capacity, so that attempt was not taken (``runs/closure_findings.rst``). The causes of each group are in ``runs/partition_budgets.rst``.
+With release 1.0's budgets, six port groups are over on the tops of both releases: the candidates of ``u_quarter0``, the configuration inputs of ``u_quarter1`` and ``u_quarter2``, and ``cfg_rdata`` of ``u_quarter1`` to ``u_quarter3``. Every path still met timing, because the partition's inside had more margin than the excess. A first attempt raised the three budgets to 4.6, 5.8 and 5.6 ns and closed the partition against them. The partition closed, but the top, placed anew around the new timing views, left one global-route edge over capacity, so that attempt was not taken (``runs/closure_findings.rst``, Partition budgets against the routed top). The causes of each group are in ``runs/partition_budgets.rst``.
 
 Release 1.2 split
 -----------------
@@ -248,7 +248,7 @@ The minimum budgets and the other groups stay as they are. Every minimum at the 
      - 0.279 / 0.325 (``quarter_id``)
      - tied at the top, and false paths in ``func``
 
-The top's figures are the worst of the four copies, from the budget checks of the clean run in ``runs/signoff_clean.rst`` (Release 1.2), where each copy's figures at both corners are listed. The partition's slack is its worst on each group in ``make flat-timing-quarter``, which times release 1.0's partition database against ``constraints/tsp_quarter_budgets.sdc`` in the same run (``func_<corner>.port_slack``). The top's margin is the budget less the worse top's figure, and the partition's margin is its setup slack at the slow corner. The windows were 4.453 to 4.871 ns for the configuration inputs, 5.452 to 6.836 ns for ``cfg_rdata`` and 5.332 to 6.127 ns for the candidates, from the partition's slack of 0.871, 2.836 and 1.127 ns at release 1.0's budgets.
+The top's figures are the worst of the four copies, from the budget checks of the clean run in ``runs/signoff_clean.rst``, Release 1.2. Each copy's figures at both corners are listed in ``runs/partition_budgets.rst``, Figures of every group. The partition's slack is its worst on each group in ``make flat-timing-quarter``, which times release 1.0's partition database against ``constraints/tsp_quarter_budgets.sdc`` in the same run (``func_<corner>.port_slack``). The top's margin is the budget less the worse top's figure, and the partition's margin is its setup slack at the slow corner. The windows were 4.453 to 4.871 ns for the configuration inputs, 5.452 to 6.836 ns for ``cfg_rdata`` and 5.332 to 6.127 ns for the candidates, from the partition's slack of 0.871, 2.836 and 1.127 ns at release 1.0's budgets. Those three come from ``make flat-timing-quarter`` on release 1.0's constraints in the clean run of release 1.0 (``runs/margins.rst``, Partition alone, with its port budgets), and the clean run of release 1.1 gave the same.
 
 The partition's own sign-off against these budgets is ``signoff/tsp_quarter_budgets.toml``, which reads release 1.0's partition database and ``constraints/tsp_quarter_budgets.sdc`` and restates the budgets, driver and load. Its setup slack is +0.247 ns, against +0.442 ns at release 1.0's budgets, and its hold slack is unchanged at +0.086 ns. Its ``sdc`` check fails when the configuration names release 1.0's constraints, since their budgets are below those it restates.
 

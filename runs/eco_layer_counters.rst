@@ -170,10 +170,10 @@ The loss of ``road_map_reads`` was traced later, for release 1.2. The flat runs 
      - net ``net84019``, whose route is unchanged, couples to the ECO's new wires beside it (``net100368`` of the scan chain, counter nets and ``eco_clock_*`` nets): coupling from 6.4 to 21.6 fF, total 37.6 to 51.1 fF
    * - capture clock
      - 
-     - +0.022 in all
+     - +0.022 in all, which adds slack
      - the same added load on the upper tree
 
-The launch clock of ``u_road_map0``'s read port arrives 0.243 ns later, the data path takes 0.049 ns more and the capture clock 0.022 ns more, so the path loses 0.267 ns. The counters' leaf buffers were hung on the branch that also clocks that SRAM, so the SRAM's read is launched later and nothing on the capture side makes up for it. ``FLAT_TRACE`` and the comparison are described in ``doc/checks.rst`` (Port budgets).
+The launch clock of ``u_road_map0``'s read port arrives 0.243 ns later and the data path takes 0.049 ns more. The capture clock arrives 0.022 ns later and the clock reconvergence pessimism grows by 0.002 ns, which give back 0.024 ns, so the path loses 0.267 ns after rounding. The counters' leaf buffers were hung on the branch that also clocks that SRAM, so the SRAM's read is launched later, and the capture side makes up only a tenth of it. ``FLAT_TRACE`` and the comparison are described in ``doc/checks.rst``, Flat timing across the levels.
 
 How the layout was closed
 -------------------------

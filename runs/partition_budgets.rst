@@ -309,7 +309,7 @@ Release 1.1 moves the figures by at most 0.10 ns, because its top differs from r
 Split of the worst paths
 ------------------------
 
-The clock column is the launching register's arrival less the copy's mean for an input, and the copy's mean less the capturing register's arrival for an output. Top cells include the launching register's clock-to-output for an input. The delay cells that hold repair put in front of a capturing register are counted apart. Across the pin is the wire that crosses the partition's pin, on both sides of it. The clock, the top's cells and wires, the wire across the pin and the setup add up to the figure within 3 ps. The distance is Manhattan, from the top's register to the top cell next to the pin, and the second figure is the length along the top's cells in their order on the path.
+The clock column is the launching register's arrival less the copy's mean for an input, and the copy's mean less the capturing register's arrival for an output. Top cells include the launching register's clock-to-output for an input. The delay cells that hold repair put in front of a capturing register are counted apart. Across the pin is the wire that crosses the partition's pin, on both sides of it. The clock, the top's cells and wires, the wire across the pin and the setup add up to the figure within 4 ps. The distance is Manhattan, from the top's register to the top cell next to the pin, and the second figure is the length along the top's cells in their order on the path.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +493,7 @@ The budget check with release 1.2's budgets passes on both tops (all 28 timed gr
 
 The partition's worst slack on each group at the new budgets comes from ``make flat-timing-quarter``, which times release 1.0's partition database against ``constraints/tsp_quarter_budgets.sdc``. At ``ss_100C_1v60`` the setup slack is 0.221 ns on the configuration inputs, 0.686 ns on ``cfg_rdata`` and 0.377 ns on the candidates, and the hold slack at ``ff_n40C_1v95`` is 0.320, 0.190 and 0.226 ns. The partition's sign-off against these budgets, ``signoff/tsp_quarter_budgets.toml``, passes with a setup slack of +0.247 ns and a hold slack of +0.086 ns. The sign-off command's own extraction gives it more setup slack than the flat run's 0.221 ns on the same database.
 
-Named with release 1.0's constraints instead, the same configuration fails its ``sdc`` check, as it must (run on the working build with a copy of the configuration outside the project)::
+Named with release 1.0's constraints instead, the same configuration fails its ``sdc`` check, as it must. This was run once, on the working build, with a copy of the configuration under the build folder and ``--only sdc``. It is not repeated by a project check, since it would test the sign-off command's own check::
 
     FAIL  sdc          18 of 20 items passed, 187 s
             fail input_delay/func: cfg_addr[0], cfg_addr[1], cfg_addr[2] and 12 more: [0, 4] ns against the mean clock arrival at ss_100C_1v60 (min at most 0, max at least 4.65)
@@ -502,10 +502,11 @@ Named with release 1.0's constraints instead, the same configuration fails its `
 Layouts unchanged
 -----------------
 
-``make layout-digest`` compares the partition's and the top's DEF and GDS that make builds with digests of a build of commit ``7018c3b`` (``tests/cases/layout_digests_1_0.txt``), and ``make layout-digest-eco`` compares release 1.1's with the clean run of ``34a5123`` (``tests/cases/layout_digests_1_1.txt``). The DEF digests leave out comment lines, and the GDS digests read the dates of the library and of each structure as zeros. The layouts hold no other date. The build of ``7018c3b`` (6 threads) and the clean runs of 4915d75 and 34a5123 (8 threads) and CI's build (4 threads) gave the same digests. ``make layout-digest-bad`` moves one cell of the partition by one site in a copy of the DEF and one cell reference by 0.46 um in a copy of the GDS, and both comparisons must fail::
+``make layout-digest`` compares the partition's and the top's DEF and GDS that make builds with digests of a build of commit ``7018c3b`` (``tests/cases/layout_digests_1_0.txt``), and ``make layout-digest-eco`` compares release 1.1's with the clean run of ``34a5123`` (``tests/cases/layout_digests_1_1.txt``). The DEF digests leave out comment lines, and the GDS digests read the dates of the library and of each structure as zeros. The layouts hold no other date. The build of ``7018c3b`` (6 threads) and the clean runs of 4915d75 and 34a5123 (8 threads) and CI's build (4 threads) gave the same digests. ``make layout-digest-bad`` moves one cell of the partition by one site in a copy of the DEF and the reference of one logic cell by 0.46 um in a copy of the GDS, and both comparisons must fail. The lines below are from the working build. Its first version of the GDS copy moved a via's reference, and it now takes the first reference of a cell other than a filler, tap or decap (``sky130_fd_sc_hd__o22ai_4`` here)::
 
     moved: - ANTENNA_1 sky130_fd_sc_hd__diode_2 + PLACED ( 310500 266560 ) N ; -> - ANTENNA_1 sky130_fd_sc_hd__diode_2 + PLACED ( 310960 266560 ) N ;
     layout digest: FAIL quarter_def build/checks/layout_digest_bad/moved.def differs: 66b0f2bd... here, 8c483195... in tests/cases/layout_digests_1_0.txt
+    moved: a reference of sky130_fd_sc_hd__o22ai_4 from (557520, 255680) to (557980, 255680) in database units
     layout-digest-bad: quarter_def with a moved cell failed as it must
     layout-digest-bad: quarter_gds with a moved cell failed as it must
 
@@ -513,6 +514,6 @@ What is not covered
 -------------------
 
 - The split rests on one worst path per group and copy, at the slow corner. Other paths of a group can take their time differently.
-- The partition's flow still reads release 1.0's budgets, so a partition laid out again must take release 1.2's into its flow constraints by hand (``doc/partition_budgets.rst``).
+- The partition's flow still reads release 1.0's budgets, so a partition laid out again must take release 1.2's into its flow constraints by hand (``doc/partition_budgets.rst``, Release 1.2 split).
 - The configuration inputs leave the smallest margins of the new split, 0.197 ns to the top and 0.221 ns to the partition at the slow corner.
 - The sign-off of ``tsp_quarter_budgets`` notes that the design's flow constraints name ``constraints/tsp_quarter_func.sdc``, which its functional mode does not list. That is so by design, because the layout was made against release 1.0's budgets and is signed off here against release 1.2's.
