@@ -528,7 +528,7 @@ Release 1.2 gives the partition new port budgets that both released tops and rel
      - ``make layout-digest-bad`` (CI step ``layout-digest``)
      - the comparison fails on a copy of the partition's DEF with one cell moved by one site, and on a copy of its GDS with the reference of one logic cell (not a filler, tap or decap) moved by 0.46 um
 
-A run of ``make ci`` from a fresh clone of commit ``1b1a05d``, with an empty build folder and an empty ``HOME``, passed all 37 steps in 32 minutes with 4 threads, beside the clean ``make signoff`` of the same commit. The new steps took 17 s (``layout-digest``), 118 s (``budgets-sdc``, ``SIGNOFF PARTIAL`` with its ``sdc`` check passed), under 1 s (``budget-check-old``) and 3 s (``quarter-port-slack``).
+A run of ``make ci`` from a fresh clone of commit ``820951b``, with an empty build folder and an empty ``HOME``, passed all 37 steps in 27 minutes with 4 threads, beside the clean ``make signoff`` of the same commit. The run before it, at ``1b1a05d``, passed the same 37 steps in 32 minutes. There the new steps took 17 s (``layout-digest``), 118 s (``budgets-sdc``, ``SIGNOFF PARTIAL`` with its ``sdc`` check passed), under 1 s (``budget-check-old``) and 3 s (``quarter-port-slack``).
 
 Port budgets
 ~~~~~~~~~~~~

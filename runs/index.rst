@@ -296,7 +296,17 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - -
      - -
      - ``partition_budgets.rst``
-   * - Release 1.2, clean ``make signoff`` of the three releases (commit 1b1a05d)
+   * - Release 1.2, clean ``make signoff`` of the three releases (commit 1b1a05d); a read of the result found weak spots in the new checks, closed before the next run
+     - partition, top, top release 1.1, partition at release 1.2's budgets
+     - whole sign-off, release bars
+     - +0.442, +0.479, +0.444, +0.247
+     - 0
+     - +0.086, +0.097, +0.106, +0.086
+     - 0, 0, 145, 0
+     - 0
+     - 212,116, 454,674, 473,467, 212,116 (sign-off's count)
+     - ``signoff_clean.rst``, Release 1.2; ``partition_budgets.rst``
+   * - Release 1.2, clean ``make signoff`` of the three releases (commit 820951b)
      - partition, top, top release 1.1, partition at release 1.2's budgets
      - whole sign-off, release bars
      - +0.442, +0.479, +0.444, +0.247

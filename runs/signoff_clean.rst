@@ -143,11 +143,11 @@ An earlier clean run, of commit ``4915d75``, started at 21:24 UTC and ended afte
 Release 1.2
 -----------
 
-This is the run behind release 1.2. It was made from a fresh clone of commit ``1b1a05d``, with ``build`` an empty link to a folder under ``/var/cache`` and the locked limits beside the clone, by one command::
+This is the run behind release 1.2. It was made from a fresh clone of commit ``820951b``, with ``build`` an empty link to a folder under ``/var/cache`` and the locked limits beside the clone, by one command::
 
     make signoff THREADS=8
 
-It started at 02:51 UTC on 2026-12-25 and finished at 04:06 UTC, after 75 minutes, with exit 0. CI ran beside it from another fresh clone (``doc/checks.rst``). It rebuilt both levels of release 1.0 from the RTL to GDS with their views and release 1.1's ECO from release 1.0's final database, ran the whole sign-off of ``tsp_quarter``, ``tsp``, ``tsp_counters`` and ``tsp_quarter_budgets`` without ``--record``, so that the record check compared each with ``runs/signoff.csv``, and then every project check of the three releases. ``runs/excerpts/signoff_release_1_2.txt`` holds every check line of the four sign-off runs and the project checks' results, and ``runs/excerpts/partition_budgets.txt`` the budget checks of both tops, the partition's slack per port group, the split of each group's worst path and the layout digests, both written by ``scripts/budget_excerpts.sh``.
+It started at 04:40 UTC on 2026-12-25 and finished at 05:49 UTC, after 68 minutes, with exit 0. CI ran beside it from another fresh clone (``doc/checks.rst``). It rebuilt both levels of release 1.0 from the RTL to GDS with their views and release 1.1's ECO from release 1.0's final database, ran the whole sign-off of ``tsp_quarter``, ``tsp``, ``tsp_counters`` and ``tsp_quarter_budgets`` without ``--record``, so that the record check compared each with ``runs/signoff.csv``, and then every project check of the three releases. ``runs/excerpts/signoff_release_1_2.txt`` holds every check line of the four sign-off runs and the project checks' results, and ``runs/excerpts/partition_budgets.txt`` the budget checks of both tops, the partition's slack per port group, the split of each group's worst path and the layout digests, both written by ``scripts/budget_excerpts.sh``.
 
 ::
 
@@ -163,8 +163,10 @@ All 29 project checks passed, the 24 of release 1.1's run and the five of releas
     signoff: layout-digest passed
     signoff: layout-digest-eco passed
     signoff: layout-digest-bad passed
-    signoff: 75 minutes, exit 0
+    signoff: 68 minutes, exit 0
 
 The figures of releases 1.0 and 1.1 came out as in their own clean runs. ``tsp_quarter_budgets``, release 1.0's partition database against release 1.2's budgets, gave setup +0.247 ns and hold +0.086 ns, with every other figure equal to ``tsp_quarter``'s. Every port group of every copy is within release 1.2's budgets on both tops, and six are over release 1.0's on both (``runs/partition_budgets.rst``). The DEF and GDS of the partition, of release 1.0's top and of release 1.1's top equal the released builds.
 
-``signoff run signoff/tsp_quarter_budgets.toml --release`` was then run on the clean run's build, in the same clone: ``SIGNOFF PASS tsp_quarter_budgets: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``, exit 0, in under 10 minutes with 8 threads, with the figures of the run above.
+``signoff run signoff/tsp_quarter_budgets.toml --release`` was then run on the clean run's build, in the same clone: ``SIGNOFF PASS tsp_quarter_budgets: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``, exit 0, in 7 minutes with 8 threads, with the figures of the run above.
+
+An earlier clean run, of commit ``1b1a05d``, started at 02:51 UTC and ended after 75 minutes with the same four verdicts, the same 29 project checks passing and the same figures, and ``signoff run --release`` on its build also ended in ``SIGNOFF PASS tsp_quarter_budgets: 29 passed``. A read of its result found ways in which the new checks could pass on bad input (a figure of ``nan``, figure files left by an earlier run, a port group without a path, and a GDS copy that moved a via rather than a cell). ``7f20d69`` closed them (``doc/checks.rst``, Port budgets), so the run was made again.
