@@ -296,6 +296,16 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - -
      - -
      - ``partition_budgets.rst``
+   * - Release 1.2, sign-off of the partition naming release 1.0's constraints, ``--only sdc``, working build of 1b1a05d
+     - partition
+     - sign-off's ``sdc`` check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``partition_budgets.rst``, Release 1.2's budgets (failed as it must: budgets below those restated)
    * - Release 1.2, clean ``make signoff`` of the three releases (commit 1b1a05d); a read of the result found weak spots in the new checks, closed before the next run
      - partition, top, top release 1.1, partition at release 1.2's budgets
      - whole sign-off, release bars
