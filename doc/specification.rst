@@ -316,10 +316,10 @@ Register port and crossings
 
 Each side also passes its own reset state to the other through a ``bit_sync``. The state is taken from the last asynchronously cleared stage of the side's ``reset_sync``, which clears as soon as the reset asserts, so the other side learns of the reset before the logic behind it is cleared. While the clk side is in reset, ``tsp_reg_port`` ends a transfer in progress, or a new one, with an error. After its own reset, ``tsp_reg_port`` is armed only once it has seen ``reg_req`` low.
 
-Layer counters (release 1.1)
-----------------------------
+Layer counters
+--------------
 
-Release 1.1 adds the eight read-only counters ``LAYER_STUBS`` (interface document, section Register map). The change is kept as a patch of the frozen RTL (``eco/layer_counters/rtl.patch``) and is brought into the signed-off top-level layout of release 1.0 by an ECO. It adds 265 flip-flops and about 1,400 gates, all in the ``clk`` domain, so it makes no new crossing. Its flip-flops are scan flip-flops on the top's ``clk`` chains.
+Release 1.1 adds the eight read-only counters ``LAYER_STUBS`` (interface document, section Register map). Release 1.1 brought them into the signed-off top-level layout of release 1.0 by an ECO, from a patch of the frozen RTL. From release 2.0 they are part of the RTL, and the top is laid out with them. They add 265 flip-flops and about 1,400 gates, all in the ``clk`` domain, so they make no new crossing. Their flip-flops are scan flip-flops on the top's ``clk`` chains.
 
 ``tsp_input`` registers one accept bit for each layer L, reset by ``rst_n``::
 
@@ -332,6 +332,73 @@ A stub at the pins in cycle n is in ``valid_q`` at n+1, in its accept bit at n+2
 The decode sets ``is_stubs`` for 0xF20 to 0xF27 (``access_address[11:3]`` equal to 9'b1111_0010_0) and includes it in ``mapped``. ``read_stubs`` is registered in the decode step, like the other read selects. In the last step the selected counter, ``layer_stubs[access_address[2:0]]``, is ORed into the word that the response register takes. Every other source is zero when ``read_stubs`` is set. ``read_zero`` still clears the word of a write, so a write to a counter changes nothing and ends without error.
 
 The ordering rule of the interface document (section Accesses that meet the pipeline) follows from the steps of an access. ``tsp_reg_port`` raises the request level at a ``reg_clk`` edge at which it samples ``reg_req`` high, so never before ``reg_req`` rises. If the level rises in ``clk`` cycle c, the ``bit_sync`` shows it to ``tsp_config`` at c+2 at the earliest, the state goes from IDLE to BUSY at c+3, and the four steps (0 to 3) take the cycles c+3 to c+6. The response register takes the counter as it stands in step 3, the acknowledge step, which then holds at least every stub at the pins up to cycle c+3. Every stub presented before ``reg_req`` rose is therefore included. The acknowledge level rises at the same edge at which the response is taken, and ``reg_ack`` rises only after that level has passed the ``bit_sync`` on ``reg_clk``. The response register does not change until the last step of the next access, so a stub presented after ``reg_ack`` rises is not included. Between the two bounds the order depends on the phase of the clocks and is free.
+
+Clock gating (release 2.0)
+--------------------------
+
+Release 2.0 stops the clock of the SRAM ports and of the top's larger register groups in the cycles in which they do not load. Each gate is the library's integrated clock gate ``sky130_fd_sc_hd__sdlclkp_2``, instantiated through ``clock_gate`` as in the partition. Its latch takes the enable while ``clk`` is low, so the gated edge at the end of cycle n comes only if the enable was 1 in cycle n. The test enable of every gate is ``scan_en``, so ``shift`` clocks every flip-flop and SRAM port. A gated register group has no reset and no load condition of its own: the gate's enable is its load condition. The layer counters, ``status``, ``events``, the read registers, the request and reset-state synchronizers and the handshake of ``tsp_config`` change outside register writes and stay on the free clock, as do ``access_address``, ``shift_wdata`` and ``cfg_write``, which launch the configuration bus to the partitions.
+
+The table gives, for each gated group, the cycles in which it must be clocked. "The cycle after" is the cycle that follows a cycle with the enable set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gate
+     - Sinks
+     - Clocked in
+   * - road map N, port 0
+     - ``u_road_mapN.u_port0_gate``
+     - ``clk0`` of the macro
+     - every cycle with ``map_enable[N]``, the cycle after, and every cycle with ``rst_n`` active
+   * - road map N, port 1
+     - ``u_road_mapN.u_port1_gate``
+     - ``clk1`` of the macro
+     - every cycle with ``lookup_enable[N]``, the cycle after, and every cycle with ``rst_n`` active
+   * - hit buffer N, port 0
+     - ``u_hit_bufferN.u_write_gate``
+     - ``clk0`` of the macro
+     - every cycle with ``lookup_done[N]``, the cycle after, and every cycle with ``rst_n`` active
+   * - hit buffer N, port 1
+     - ``u_hit_bufferN.u_read_gate``
+     - ``clk1`` of the macro
+     - every cycle with ``read_enable``, the cycle after, and every cycle with ``rst_n`` active
+   * - window table
+     - ``u_config.u_table_gate``
+     - ``table_offset``, ``table_half`` (1,280)
+     - the acting step of a write to the window table
+   * - access data
+     - ``u_config.u_access_gate``
+     - ``access_write``, ``access_wdata`` (33)
+     - the cycle in which an access starts (``access_start``)
+   * - road-map load, pair N
+     - ``u_config.g_map[N].u_load_gate``
+     - ``map_write``, ``map_address``, ``map_wdata`` of pair N (42)
+     - the acting step of an access to road map N (``map_request[N]``)
+   * - window bank b, track t
+     - ``u_readout.g_bank[b].g_track[t].u_gate``
+     - centres and half widths of track t in bank b (176)
+     - slot 10+t of an event whose windows load into bank b, when the merge gives a valid track
+   * - stub-word queue
+     - ``u_readout.u_queue_gate``
+     - ``queue`` (968)
+     - every cycle with a send or with a match arriving from the compare
+   * - hit-buffer write, pair N
+     - ``u_hit_store.g_pair[N].u_gate``
+     - ``write_slot``, ``write_data`` of pair N (39)
+     - every cycle with ``pair_valid[N]``
+   * - valid masks of event slot e
+     - ``u_hit_store.g_event[e].u_gate``
+     - the four masks of event slot e (112)
+     - every cycle of event slot e
+
+The gates hold 4,813 of the top's flip-flops in the RTL and all 16 SRAM clock pins.
+
+An SRAM port latches chip select, write enable and address at every rising edge of its clock and keeps them until the next one. A port stopped right after an access would keep that access, and the macro would read every later read of the same word on the other port as a collision with a write. Each port is therefore clocked for one more cycle after its accesses, with chip select high, so that it latches an idle state before it stops. A one-cycle register beside each macro (``port0_after``, ``port1_after``, ``write_after``, ``read_after``) holds the enable of the cycle before. The ports are also clocked while ``rst_n`` is active, with chip select high, so that no state of the macro's input latches from before the reset survives it.
+
+The stub-word queue loads its entries past the fill in every cycle of release 1.1, with zeros when no match arrives. No word is read from those entries before a send or an arriving match writes them, so the queue needs its clock only in those cycles, and the words at ``trk_data`` are unchanged.
+
+The gates are placed beside the sinks that they feed. The top's clock tree balances each gated branch, the gate's delay included, against the registers without a gate (``doc/floorplan.rst``, section Clock tree).
 
 Resets and clocks
 -----------------
