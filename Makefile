@@ -260,25 +260,21 @@ clean-synth:
 
 # Top level
 include flow/tsp.mk
-include flow/tsp_counters.mk
 
-# Whole sign-off of both levels and of the ECO from the sources, with the project's own checks
+# Whole sign-off of both levels from the sources, with the project's own checks
 # Every step runs, and the target fails at the end if any of them failed. The
 # sign-off command empties its output folder, so its log is kept beside it.
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets views-check views-check-bad \
-                 equiv-final-quarter equiv-final-top miter-mutant-decode-step scan-quarter-sim scan-top-sim xcheck \
-                 check-eco flat-timing-eco targets-eco views-check-eco equiv-final-eco scan-eco-sim xcheck-eco \
-                 wrap-eco-sim wrap-eco-sim-bad wrap-eco-sim-survivor miter-mutant-decode-step-eco \
-                 budget-check-old budget-check-old-eco layout-digest layout-digest-eco layout-digest-bad
-# Sign-off configurations: both levels of release 1.0, the ECO of release 1.1, and release 1.0's
-# partition layout against the port budgets of release 1.2
-SIGNOFF_LEVELS = tsp_quarter tsp tsp_counters tsp_quarter_budgets
+                 pins-check pins-check-bad equiv-final-quarter equiv-final-top miter-mutant-decode-step \
+                 scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad layout-digest layout-digest-bad
+# Sign-off configurations: both levels, and release 1.0's partition layout against the port
+# budgets of release 1.2
+SIGNOFF_LEVELS = tsp_quarter tsp tsp_quarter_budgets
 
 signoff:
 	@status=0; start=$$(date +%s); mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/checks.txt; \
 	$(MAKE) flow-quarter views-quarter flow-tsp views-tsp THREADS=$(THREADS) || status=1; \
-	$(MAKE) eco-tsp views-eco THREADS=$(THREADS) || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    { signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level 2>&1; echo "exit $$?"; } \
 	        | tee $(SIGNOFF_DIR)/$$level.log; \

@@ -56,21 +56,16 @@ scan-top-sim: $(TSP_FINAL).odb $(QUARTER_FINAL).odb
 
 .PHONY: scan-top-sim
 
-# Layouts of the releases, shown unchanged
-# Each digest file was written by scripts/layout_digest.py take from a build of
-# a release commit, which its header names; the digests leave out the dates.
-# The partition signed off against release 1.2's budgets must be release 1.0's.
+# Partition layout of release 1.0, shown unchanged
+# The digest file was written by scripts/layout_digest.py take from the partition of a build
+# that its header names; the digests leave out the dates. The partition signed off against
+# release 1.2's budgets, and placed in the top, must be release 1.0's.
 LAYOUT_DIGESTS_1_0 = tests/cases/layout_digests_1_0.txt
-LAYOUT_DIGESTS_1_1 = tests/cases/layout_digests_1_1.txt
-LAYOUT_FILES_1_0 = quarter_def=$(QUARTER_FINAL).def quarter_gds=$(QUARTER_FINAL).gds top_def=$(TSP_FINAL).def top_gds=$(TSP_FINAL).gds
-LAYOUT_FILES_1_1 = eco_def=$(ECO_FINAL).def eco_gds=$(ECO_FINAL).gds
+LAYOUT_FILES_1_0 = quarter_def=$(QUARTER_FINAL).def quarter_gds=$(QUARTER_FINAL).gds
 LAYOUT_BAD_DIR = $(CHECKS)/layout_digest_bad
 
-layout-digest: $(QUARTER_FINAL).gds $(TSP_FINAL).gds
+layout-digest: $(QUARTER_FINAL).gds
 	python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS_1_0) $(LAYOUT_FILES_1_0)
-
-layout-digest-eco: $(ECO_FINAL).gds
-	python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS_1_1) $(LAYOUT_FILES_1_1)
 
 # The comparison must fail on the partition with one cell moved by one site,
 # in the DEF and in the GDS, and for that reason alone.
@@ -93,4 +88,55 @@ layout-digest-bad: $(QUARTER_FINAL).gds
 	$(call digest_must_fail,quarter_gds,$(LAYOUT_BAD_DIR)/moved.gds) \
 	exit $$blind
 
-.PHONY: layout-digest layout-digest-eco layout-digest-bad
+.PHONY: layout-digest layout-digest-bad
+
+# Wrap-around of the layer counters
+# A count of 2^32 stubs is out of reach of a bench run, so this bench starts a counter near its
+# top by a force inside the RTL and reads the wrap through the register port. WRAP_RTL_DIR takes
+# the RTL files of design.json from another folder.
+WRAP_DIR = $(CHECKS)/wrap
+WRAP_RTL_DIR ?= rtl
+WRAP_BENCH = tests/cases/layer_counters_wrap_tb.sv
+DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+WRAP_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(patsubst rtl/%,$(WRAP_RTL_DIR)/%,$(DESIGN_RTL)) $(WRAP_BENCH)
+
+wrap-sim: $(patsubst rtl/%,$(WRAP_RTL_DIR)/%,$(DESIGN_RTL)) $(WRAP_BENCH)
+	@rm -rf $(WRAP_DIR); mkdir -p $(WRAP_DIR)
+	@echo "wrap-sim: building the wrap bench on $(WRAP_RTL_DIR), log in $(WRAP_DIR)/build.log"
+	@$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --top-module layer_counters_wrap_tb --Mdir $(WRAP_DIR)/obj -o layer_counters_wrap_tb -j $(THREADS) \
+	    $(WRAP_FILES) > $(WRAP_DIR)/build.log 2>&1 || { tail -20 $(WRAP_DIR)/build.log; echo "wrap-sim: the bench did not build"; exit 1; }
+	@echo "wrap-sim: running, log in $(WRAP_DIR)/run.log"
+	@$(WRAP_DIR)/obj/layer_counters_wrap_tb +period_ns=8.91 > $(WRAP_DIR)/run.log 2>&1 \
+	    || { tail -20 $(WRAP_DIR)/run.log; echo "wrap-sim: the bench stopped with an error"; exit 1; }
+	@! grep -q "BENCH FAIL" $(WRAP_DIR)/run.log || { grep -m 5 "FAIL" $(WRAP_DIR)/run.log; echo "wrap-sim: BENCH FAIL"; exit 1; }
+	@grep -qx "BENCH PASS" $(WRAP_DIR)/run.log || { tail -5 $(WRAP_DIR)/run.log; echo "wrap-sim: no BENCH PASS"; exit 1; }
+	@echo "wrap-sim: BENCH PASS, $$(grep -c "" $(WRAP_DIR)/run.log) lines of output"
+
+# The wrap bench on a copy of rtl/ whose counters saturate, where it must fail
+# The counter statement is found by its text, which must stand on exactly one line of rtl/.
+WRAP_BAD_DIR = $(WRAP_DIR)_saturating
+WRAP_COUNTER = layer_stubs[layer] <= layer_stubs[layer] + 32'(layer_accept[layer]);
+WRAP_SATURATING = layer_stubs[layer] <= (&layer_stubs[layer]) ? layer_stubs[layer] : layer_stubs[layer] + 32'(layer_accept[layer]);
+
+wrap-sim-bad: $(DESIGN_RTL) $(WRAP_BENCH) scripts/mutate_rtl.py
+	@rm -rf $(WRAP_BAD_DIR); mkdir -p $(WRAP_BAD_DIR)
+	@cp -r rtl $(WRAP_BAD_DIR)/rtl
+	@places=$$(grep -HnF "$(WRAP_COUNTER)" rtl/*.sv | cut -d: -f1,2); \
+	if [ $$(echo "$$places" | grep -c .) -ne 1 ]; then \
+	    echo "wrap-sim-bad: FAIL the counter statement stands on $$(echo "$$places" | grep -c .) lines of rtl/, not one"; exit 1; \
+	fi; \
+	python3 scripts/mutate_rtl.py $${places%%:*} --line $${places##*:} --old "$(WRAP_COUNTER)" --new "$(WRAP_SATURATING)" \
+	    -o $(WRAP_BAD_DIR)/$${places%%:*} || exit 1
+	@echo "wrap-sim-bad: running the wrap bench on the copy, log in $(WRAP_BAD_DIR)/make.log"
+	@if $(MAKE) wrap-sim WRAP_RTL_DIR=$(WRAP_BAD_DIR)/rtl WRAP_DIR=$(WRAP_BAD_DIR)/run > $(WRAP_BAD_DIR)/make.log 2>&1; then \
+	    echo "wrap-sim-bad: FAIL the wrap bench passes saturating counters"; exit 1; \
+	elif grep -q "BENCH FAIL" $(WRAP_BAD_DIR)/run/run.log; then \
+	    grep -m 3 "FAIL" $(WRAP_BAD_DIR)/run/run.log; \
+	    echo "wrap-sim-bad: the wrap bench fails on saturating counters, as it must"; \
+	else \
+	    tail -5 $(WRAP_BAD_DIR)/make.log; echo "wrap-sim-bad: FAIL the bench stopped without BENCH FAIL"; exit 1; \
+	fi
+
+.PHONY: wrap-sim wrap-sim-bad

@@ -92,41 +92,18 @@ step tools make tools-present
 step quarter-function signoff_function signoff/tsp_quarter.toml "$log_dir/quarter_function" quarter-function
 step tsp-function signoff_function signoff/tsp.toml "$log_dir/tsp_function" tsp-function
 
-# Function of release 1.1 on the patched copy, in the background beside the flow
-# Its mutants take about as long as the partition's flow, so it runs on its own threads and is
-# collected at the end.
-step eco-sources make eco-sources
-eco_log="$log_dir/eco_function_background.log"
-( status=0
-  signoff run signoff/tsp_counters.toml --only lock,design,bench,coverage,mutants -j "$threads" \
-      --out "$log_dir/eco_function" > "$eco_log" 2>&1 || status=$?
-  echo "exit $status" >> "$eco_log" ) &
-eco_pid=$!
-
-# Collect the background run, passing only on a clean exit with a pass, a partial or an open verdict
-eco_function() {
-    while kill -0 "$1" 2>/dev/null; do
-        sleep 10
-    done
-    cat "$2"
-    grep -qx "exit 0" "$2" && grep -E "^SIGNOFF " "$2" | tail -n 1 | grep -qE "^SIGNOFF (PASS|PARTIAL|OPEN)"
-}
-export -f eco_function
-
 # Partition to GDS, its checks and early sign-off
 step quarter-flow make flow-quarter views-quarter check-quarter THREADS="$threads"
 step quarter-early make early-quarter
 
 # Top level to GDS
 step tsp-synthesis make synth-top THREADS="$threads"
-# The release 1.0 top's own ECO stage is made by its database, since make eco-tsp also builds the
-# layer counters of release 1.1, which CI leaves to make signoff.
 for target in floorplan-tsp pdn-tsp place-tsp check-tsp early-tsp htree-tsp cts-tsp groute-tsp route-tsp \
-              build/tsp/eco/eco.odb final-tsp gds-tsp; do
-    step "$(basename "${target%.odb}")" make "$target" THREADS="$threads"
+              eco-tsp final-tsp gds-tsp; do
+    step "$target" make "$target" THREADS="$threads"
 done
 
-# Release 1.0's layouts of both levels, unchanged, and the comparison's failure on a moved cell
+# Release 1.0's partition layout, unchanged, and the comparison's failure on a moved cell
 step layout-digest make layout-digest layout-digest-bad
 
 # Port budgets of release 1.2 in the partition's own sign-off, which fails on release 1.0's constraints
@@ -134,7 +111,6 @@ step budgets-sdc signoff_only signoff/tsp_quarter_budgets.toml sdc "$log_dir/bud
 
 # Flat timing and targets across both levels
 step --pending flat_timing flat-timing make flat-timing THREADS="$threads"
-step budget-check-old make budget-check-old
 step quarter-port-slack make flat-timing-quarter THREADS="$threads"
 step quarter-ir make ir-quarter THREADS="$threads"
 step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_REPORT=build/signoff_ir_quarter/report.json
@@ -149,13 +125,13 @@ step mutant-proof make miter-mutant-decode-step
 # Hand-off views and their read-back, which must also fail on bad inputs
 step views make views-tsp views-check views-check-bad THREADS="$threads"
 
+# Footprint check against release 1.0's pins, which must fail on a moved and on a renamed pin
+step pins-check-bad make pins-check-bad
+
 # Project simulations
 step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threads"
 step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
 step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
-step eco-function eco_function "$eco_pid" "$eco_log"
-step eco-wrap make wrap-eco-sim wrap-eco-sim-bad wrap-eco-sim-survivor THREADS="$threads"
-step eco-mutant-proof make miter-mutant-decode-step-eco
-step eco-xcheck make xcheck-eco THREADS="$threads"
+step wrap make wrap-sim wrap-sim-bad THREADS="$threads"
 
 finish 0

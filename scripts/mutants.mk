@@ -29,7 +29,8 @@ define prove_mutant_miter
 	fi
 endef
 
-# rtl/tsp_config.sv line 275, 'step == 2'd0' inverted in decode_step
+# rtl/tsp_config.sv, 'step == 2'd0' inverted in decode_step
+# The line is found by the assignment of decode_step, since edits above it move it.
 # The response is taken in the last step of an access, and the address and the
 # write bit are held from its start, so read selects loaded in steps 1 and 2
 # equal those loaded in step 0.
@@ -38,8 +39,13 @@ DECODE_STEP_NEW ?= step != 2'd0
 DECODE_STEP_DIR = $(MUTANT_DIR)/decode_step
 CONFIG_RTL = $(RTL_PACKAGE) rtl/bit_sync.sv
 
+DECODE_STEP_ASSIGN = assign decode_step =
+
 $(DECODE_STEP_DIR)/tsp_config.sv: rtl/tsp_config.sv scripts/mutate_rtl.py FORCE
-	python3 scripts/mutate_rtl.py rtl/tsp_config.sv --line 275 --old "$(DECODE_STEP_OLD)" --new "$(DECODE_STEP_NEW)" -o $@
+	@lines=$$(grep -nF "$(DECODE_STEP_ASSIGN)" rtl/tsp_config.sv | cut -d: -f1); \
+	[ $$(echo "$$lines" | grep -c .) -eq 1 ] || { echo "decode_step: '$(DECODE_STEP_ASSIGN)' stands on \
+	    $$(echo "$$lines" | grep -c .) lines of rtl/tsp_config.sv, not one"; exit 1; }; \
+	python3 scripts/mutate_rtl.py rtl/tsp_config.sv --line $$lines --old "$(DECODE_STEP_OLD)" --new "$(DECODE_STEP_NEW)" -o $@
 
 equiv-mutant-decode-step: $(DECODE_STEP_DIR)/tsp_config.sv
 	$(call prove_mutant,$(DECODE_STEP_DIR),tsp_config,$(CONFIG_RTL) rtl/tsp_config.sv,$(CONFIG_RTL) $<,clk,rst_n)

@@ -57,24 +57,6 @@ flat-timing:
 	tail -1 $(FLAT_TIMING_DIR)/budgets.txt; \
 	exit $$failed
 
-# The budget check must fail with release 1.0's budgets on the figures of a
-# top whose groups exceed them, and for that reason alone; it passes only then.
-BUDGET_OLD_SDC = $(QUARTER_FUNC_SDC)
-budget-check-old:
-	@mkdir -p $(FLAT_TIMING_DIR)/budget_old
-	@rm -f $(FLAT_TIMING_DIR)/budget_old/budgets.txt
-	@cp $(FLAT_TIMING_DIR)/func_$(SLOW_CORNER).port_figures $(FLAT_TIMING_DIR)/func_$(FAST_CORNER).port_figures \
-	    $(FLAT_TIMING_DIR)/budget_old/
-	@status=0; $(call budget_check,$(FLAT_TIMING_DIR)/budget_old,$(BUDGET_OLD_SDC),$(FLAT_TIMING_DIR) with $(BUDGET_OLD_SDC)) \
-	    > /dev/null || status=$$?; \
-	tail -1 $(FLAT_TIMING_DIR)/budget_old/budgets.txt; \
-	if [ $$status -eq 1 ] && grep -q "^budget check: FAIL, [1-9][0-9]* of [0-9]* port groups over budget" \
-	        $(FLAT_TIMING_DIR)/budget_old/budgets.txt; then \
-	    echo "budget-check-old: failed as it must, see $(FLAT_TIMING_DIR)/budget_old/budgets.txt"; \
-	else \
-	    echo "budget-check-old: exit $$status, not a miss of the budgets, so the check does not see it"; exit 1; \
-	fi
-
 # The same script on the partition alone, beside the flow's own routed timing
 # The func runs read the budget setting, so they give the partition's worst
 # slack on each port group at those budgets (func_<corner>.port_slack); the
@@ -128,4 +110,4 @@ targets: $(TSP)/ir/VDD.voltage.csv
 	    --flat-summaries $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING_DIR)/$(run).summary) \
 	    --top-ir $(TOP_IR_DIR) --quarter-signoff $(QUARTER_SIGNOFF_REPORT)
 
-.PHONY: ir-quarter flat-timing budget-check-old flat-timing-quarter targets
+.PHONY: ir-quarter flat-timing flat-timing-quarter targets
