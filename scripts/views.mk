@@ -117,3 +117,38 @@ views-check-bad: views-tsp
 	exit $$blind
 
 .PHONY: views-check views-check-bad
+
+# Footprint and pins of the top against release 1.0's abstract
+# The table was written by scripts/pins_check.py --write from release 1.0's tsp.lef, which its
+# header names. The outline, and every pin's direction, use, layers and rectangles, must be equal.
+PINS_LEF ?= $(TSP_VIEWS_DIR)/tsp.lef
+PINS_TABLE = tests/cases/tsp_pins_1_0.txt
+PINS_BAD_DIR = $(VIEWS_CHECK_DIR)/pins_bad
+PINS_BAD_PIN = trk_valid
+
+pins-check: $(PINS_LEF) $(PINS_TABLE) scripts/pins_check.py
+	python3 scripts/pins_check.py --lef $(PINS_LEF) --table $(PINS_TABLE)
+
+# The check on copies of the abstract with one rectangle of a pin moved by one manufacturing
+# grid step and with that pin renamed, where it must fail and name the pin
+# $(call pins_must_fail,KIND,PATTERN) sets blind when the check passes or fails for another reason.
+define pins_must_fail
+python3 scripts/pins_check.py --bad $1 --pin $(PINS_BAD_PIN) --tech-lef $(TECH_LEF) --lef $(PINS_LEF) \
+    --out $(PINS_BAD_DIR)/$1.lef || blind=1; \
+status=0; python3 scripts/pins_check.py --lef $(PINS_BAD_DIR)/$1.lef --table $(PINS_TABLE) > $(PINS_BAD_DIR)/$1.out 2>&1 \
+    || status=$$?; \
+if [ $$status -eq 1 ] && grep -qE '$2' $(PINS_BAD_DIR)/$1.out; then \
+    echo "pins-check-bad: $1 pin failed as it must:"; grep -E '^pins check: FAIL' $(PINS_BAD_DIR)/$1.out | sed 's/^/    /'; \
+else \
+    blind=1; echo "pins-check-bad: $1 pin gave exit $$status, see $(PINS_BAD_DIR)/$1.out"; \
+fi;
+endef
+
+pins-check-bad: $(PINS_LEF) $(PINS_TABLE) scripts/pins_check.py
+	@rm -rf $(PINS_BAD_DIR); mkdir -p $(PINS_BAD_DIR)
+	@blind=0; \
+	$(call pins_must_fail,moved,^pins check: FAIL pin $(PINS_BAD_PIN) changed) \
+	$(call pins_must_fail,renamed,^pins check: FAIL pin $(PINS_BAD_PIN) is missing) \
+	exit $$blind
+
+.PHONY: pins-check pins-check-bad
