@@ -26,8 +26,9 @@ proc repair_routed_setup {setup_margin rules_file} {
 }
 
 # Repair slew and load on extracted wires in one more round
-proc repair_routed_limits {rules_file} {
-    repair_routed_timing -rounds 1 -skip_hold -design_args [repair_design_options] \
+# More design repair options, such as a slew margin, may follow the rules file.
+proc repair_routed_limits {rules_file {design_args {}}} {
+    repair_routed_timing -rounds 1 -skip_hold -design_args [concat [repair_design_options] $design_args] \
         -extract_args [list -ext_model_file $rules_file]
 }
 
