@@ -338,7 +338,7 @@ Clock gating (release 2.0)
 
 Release 2.0 stops the clock of the SRAM ports and of the top's larger register groups in the cycles in which they do not load. Each gate is the library's integrated clock gate ``sky130_fd_sc_hd__sdlclkp_2``, instantiated through ``clock_gate`` as in the partition. Its latch takes the enable while ``clk`` is low, so the gated edge at the end of cycle n comes only if the enable was 1 in cycle n. The test enable of every gate is ``scan_en``, so ``shift`` clocks every flip-flop and SRAM port. A gated register group has no reset and no load condition of its own: the gate's enable is its load condition. The layer counters, ``status``, ``events``, the read registers, the request and reset-state synchronizers and the handshake of ``tsp_config`` change outside register writes and stay on the free clock, as do ``access_address``, ``shift_wdata`` and ``cfg_write``, which launch the configuration bus to the partitions.
 
-The table gives, for each gated group, the cycles in which it must be clocked. "The cycle after" is the cycle that follows a cycle with the enable set.
+The table gives, for each gated group, the cycles in which it must be clocked. "The cycle after" is the cycle that follows a cycle with the enable set. ``rst_n`` active means the synchronized reset, ``rst_sync_n`` at the top, is 0. A gate also opens in other cycles only where the table's condition holds there, such as the first cycle of a reset.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +350,7 @@ The table gives, for each gated group, the cycles in which it must be clocked. "
    * - road map N, port 0
      - ``u_road_mapN.u_port0_gate``
      - ``clk0`` of the macro
-     - every cycle with ``map_enable[N]``, the cycle after, and every cycle with ``rst_n`` active
+     - every cycle with ``map_pending[N]`` (an access waits, also in a cycle that holds it back for a lookup), the cycle after an access, and every cycle with ``rst_n`` active
    * - road map N, port 1
      - ``u_road_mapN.u_port1_gate``
      - ``clk1`` of the macro
@@ -366,7 +366,7 @@ The table gives, for each gated group, the cycles in which it must be clocked. "
    * - window table
      - ``u_config.u_table_gate``
      - ``table_offset``, ``table_half`` (1,280)
-     - the acting step of a write to the window table
+     - the acting step of a write to the window table (``first_step`` of an access to ``WINDOW``, 0xA00 to 0xA3F, with the write bit set)
    * - access data
      - ``u_config.u_access_gate``
      - ``access_write``, ``access_wdata`` (33)
@@ -378,11 +378,11 @@ The table gives, for each gated group, the cycles in which it must be clocked. "
    * - window bank b, track t
      - ``u_readout.g_bank[b].g_track[t].u_gate``
      - centres and half widths of track t in bank b (176)
-     - slot 10+t of an event whose windows load into bank b, when the merge gives a valid track
+     - the cycle in which the merge gives track t of an event (``window_load`` with ``window_track`` = t), when that track is valid (``new_track_valid``) and ``load_bank`` = b
    * - stub-word queue
      - ``u_readout.u_queue_gate``
      - ``queue`` (968)
-     - every cycle with a send or with a match arriving from the compare
+     - every cycle with a send (``send``) or with a match arriving from the compare (``arriving``)
    * - hit-buffer write, pair N
      - ``u_hit_store.g_pair[N].u_gate``
      - ``write_slot``, ``write_data`` of pair N (39)
