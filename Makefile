@@ -267,7 +267,8 @@ include flow/tsp.mk
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets views-check views-check-bad \
                  pins-check pins-check-bad equiv-final-quarter equiv-final-top miter-mutant-decode-step \
-                 scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad layout-digest layout-digest-bad
+                 scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad gating-sim gating-sim-bad \
+                 layout-digest layout-digest-bad
 # Sign-off configurations: both levels, and release 1.0's partition layout against the port
 # budgets of release 1.2
 SIGNOFF_LEVELS = tsp_quarter tsp tsp_quarter_budgets
@@ -304,5 +305,6 @@ include scripts/checks.mk
 include scripts/targets.mk
 include scripts/views.mk
 include scripts/mutants.mk
+include scripts/gating.mk
 
 all: $(FLOW_TARGETS)

@@ -133,5 +133,6 @@ step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threa
 step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
 step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
 step wrap make wrap-sim wrap-sim-bad THREADS="$threads"
+step gating make gating-sim gating-sim-bad THREADS="$threads"
 
 finish 0
