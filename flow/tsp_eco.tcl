@@ -23,12 +23,13 @@ repair_routed_setup $eco_setup_margin $slow_rules
 
 # Repair slew on the nets that the mode constraints hold still
 # The timer gives a net under case analysis no slew, as the scan enable's tree, but sign-off holds
-# it to the limits, so the ports are freed for one more round.
+# it to the limits, so the ports are freed for one more round. The scan enable also feeds the
+# top's clock gates, and a round without margin left two of its pins 10 ps over the limit.
 foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [all_inputs]
 }
-repair_routed_limits $slow_rules
+repair_routed_limits $slow_rules {-slew_margin 10}
 read_mode_constraints
 extract_parasitics -ext_model_file $slow_rules
 write_spef $results_dir/eco.spef

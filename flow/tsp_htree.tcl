@@ -115,16 +115,45 @@ puts "H-tree: [llength $trunk_cells] buffers from the pin to the taps"
 
 # Move the top's own clock loads onto a net of their own
 # The conventional tree is then built on that net alone, and the trunk keeps its buffers.
+set gate_master sky130_fd_sc_hd__sdlclkp_2
 set top_loads {}
+set gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[$iterm getInst] getName] ne $previous} {
-        lappend top_loads [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    set inst [$iterm getInst]
+    if {[$inst getName] eq $previous} {
+        continue
+    }
+    lappend top_loads [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+    if {[[$inst getMaster] getName] eq $gate_master} {
+        lappend gates $inst
     }
 }
 set top_root [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $top_loads] \
     -location [list [expr {$lane_x - 20.0}] [expr {$pin_y + 10.0}]] -buffer_name clock_top -net_name clock_top]
 set top_net [[[$block findInst [get_full_name $top_root]] findITerm X] getNet]
-puts "H-tree: [llength $top_loads] top-level clock loads moved to [$top_net getName]"
+puts "H-tree: [llength $top_loads] top-level clock loads, [llength $gates] of them clock gates, moved to [$top_net getName]"
+
+# Place each clock gate at the centre of the sinks that it feeds
+set gated_nets {}
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    lappend gated_nets [$net getName]
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $gate} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    $gate setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
 
 # Keep the trunk as built
 # Double width and spacing on the trunk halve its resistance and coupling.
@@ -142,7 +171,10 @@ foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
 
-# Build the top's conventional tree below its own root
+# Build the gated trees, then the top's tree below its own root
+# The top's tree then takes each gate's own delay and tree as the gate's insertion delay, so it
+# balances the gated sinks against the registers without a gate.
+clock_tree_synthesis -clk_nets $gated_nets
 clock_tree_synthesis -clk_nets [list [$top_net getName]] -root_buf $trunk_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -157,24 +189,65 @@ if {![regexp "(\[0-9.\]+) network latency ($tap_names)/clk" $latency_text -> par
     error "the clock report gives no latency for the partitions' registers"
 }
 
-proc top_latency {} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::quarter_cell} {
+# Return the register and macro clock pins behind a clock net, through buffers and inverters
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
             continue
         }
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} $master] && ![string match *sdlclkp* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend sinks {*}[tree_sinks [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+        }
     }
-    return [expr {$total / $count}]
+    return $sinks
 }
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Collect the sinks of the free tree and of each gate
+set free_sinks [tree_sinks $top_net]
+set gate_sinks [dict create]
+foreach gate $gates {
+    dict set gate_sinks [$gate getName] [tree_sinks [[$gate findITerm GCLK] getNet]]
+}
+set all_gate_sinks [concat {*}[dict values $gate_sinks]]
+puts "H-tree: [llength $free_sinks] sinks on the free tree, [llength $all_gate_sinks] behind [llength $gates] gates"
+
+# Report each gated branch against the free registers
+proc report_gates {label} {
+    foreach gate $::gates {
+        set name [$gate getName]
+        set sinks [dict get $::gate_sinks $name]
+        puts [format "H-tree: %s gate %s, clock pin at %.3f ns, %d sinks at %.3f ns" $label $name \
+            [get_property [get_pins $name/CLK] arrival_max_rise] [llength $sinks] [mean_arrival $sinks]]
+    }
+    puts [format "H-tree: %s free registers at %.3f ns, gated sinks at %.3f ns" $label \
+        [mean_arrival $::free_sinks] [mean_arrival $::all_gate_sinks]]
+}
+
+report_gates built
 
 # Delay the top's tree to the partitions' register latency
 # Paths between the levels would otherwise lose the difference on setup one way and on hold the other.
+set top_sinks [concat $free_sinks $all_gate_sinks]
 set delay_cells {}
 set root [get_full_name $top_root]
-set gap [expr {$partition_latency - [top_latency]}]
+set gap [expr {$partition_latency - [mean_arrival $top_sinks]}]
 set step $gap
 puts [format "H-tree: partitions' registers at %.3f ns, the top's %.3f ns earlier" $partition_latency $gap]
 while {$gap > $step / 2 && [llength $delay_cells] < 24} {
@@ -183,7 +256,7 @@ while {$gap > $step / 2 && [llength $delay_cells] < 24} {
     set root [get_full_name $delay]
     lappend delay_cells $root
     estimate_parasitics -placement
-    set new_gap [expr {$partition_latency - [top_latency]}]
+    set new_gap [expr {$partition_latency - [mean_arrival $top_sinks]}]
     set step [expr {$gap - $new_gap}]
     set gap $new_gap
 }
@@ -193,6 +266,8 @@ foreach name $delay_cells {
 }
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_gates delayed
 
 # Save
 write_db $results_dir/htree.odb
