@@ -82,6 +82,10 @@ puts "groute: $diodes diodes at the partitions' inputs"
 estimate_parasitics -global_routing
 repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
 check_placement -verbose
+
+# Count the overflow again after the diodes' and the antenna repair's routes
+set overflow [overflow_edges $results_dir/congestion.rpt]
+puts "groute: $overflow gcell edges overflow at the end"
 estimate_parasitics -global_routing
 report_scenes repaired $results_dir/groute.slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results_dir/groute.limits.rpt

@@ -113,7 +113,7 @@ set keepout_box [[lindex [$block getObstructions] 0] getBBox]
 set corridor [fence readout [list \
     [list $corridor_x1 [$core yMin] $corridor_x2 [expr {[$keepout_box yMin] - $gap}]] \
     [list [expr {[$keepout_box xMax] + $gap}] [expr {[$keepout_box yMin] - $gap}] $corridor_x2 $stack_top]]]
-set readout_pattern {^(u_readout|u_merge|u_record|u_hit_store\.valid_mask|u_config\.table_)}
+set readout_pattern {^(u_readout|u_merge|u_record|u_hit_store\.g_event|u_config\.table_)}
 
 # Take in the logic whose every register load is in the fence
 proc feeds_only_readout {inst} {
