@@ -265,9 +265,9 @@ include flow/tsp.mk
 # Every step runs, and the target fails at the end if any of them failed. The
 # sign-off command empties its output folder, so its log is kept beside it.
 SIGNOFF_DIR = $(BUILD)/signoff
-SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets views-check views-check-bad \
+SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets targets-power-bad views-check views-check-bad \
                  pins-check pins-check-bad equiv-final-quarter equiv-final-top miter-mutant-decode-step \
-                 scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad gating-sim gating-sim-bad \
+                 scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad wrap-sim-survivor gating-sim gating-sim-bad \
                  layout-digest layout-digest-bad
 # Sign-off configurations: both levels, and release 1.0's partition layout against the port
 # budgets of release 1.2

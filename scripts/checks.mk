@@ -139,4 +139,31 @@ wrap-sim-bad: $(DESIGN_RTL) $(WRAP_BENCH) scripts/mutate_rtl.py
 	    tail -5 $(WRAP_BAD_DIR)/make.log; echo "wrap-sim-bad: FAIL the bench stopped without BENCH FAIL"; exit 1; \
 	fi
 
+# The wrap bench on a copy with the survivor of the sign-off draw in the counters, where it must fail
+# The draw's survivor holds bit 27 of layer 7's count at 0 at the adder's input, which the design's
+# bench, with its few hundred stubs a layer, cannot reach.
+WRAP_SURVIVOR_DIR = $(BUILD)/checks/wrap_survivor
+WRAP_SURVIVOR = layer_stubs[layer] <= ((layer == 7) ? (layer_stubs[layer] & ~32'h0800_0000) : layer_stubs[layer]) + 32'(layer_accept[layer]);
+
+wrap-sim-survivor: $(DESIGN_RTL) $(WRAP_BENCH) scripts/mutate_rtl.py
+	@rm -rf $(WRAP_SURVIVOR_DIR); mkdir -p $(WRAP_SURVIVOR_DIR)
+	@cp -r rtl $(WRAP_SURVIVOR_DIR)/rtl
+	@places=$$(grep -HnF "$(WRAP_COUNTER)" rtl/*.sv | cut -d: -f1,2); \
+	if [ $$(echo "$$places" | grep -c .) -ne 1 ]; then \
+	    echo "wrap-sim-survivor: FAIL the counter statement stands on $$(echo "$$places" | grep -c .) lines of rtl/, not one"; exit 1; \
+	fi; \
+	python3 scripts/mutate_rtl.py $${places%%:*} --line $${places##*:} --old "$(WRAP_COUNTER)" --new "$(WRAP_SURVIVOR)" \
+	    -o $(WRAP_SURVIVOR_DIR)/$${places%%:*} || exit 1
+	@echo "wrap-sim-survivor: running the wrap bench on the copy, log in $(WRAP_SURVIVOR_DIR)/make.log"
+	@if $(MAKE) wrap-sim WRAP_RTL_DIR=$(WRAP_SURVIVOR_DIR)/rtl WRAP_DIR=$(WRAP_SURVIVOR_DIR)/run > $(WRAP_SURVIVOR_DIR)/make.log 2>&1; then \
+	    echo "wrap-sim-survivor: FAIL the wrap bench passes the survivor"; exit 1; \
+	elif grep -q "BENCH FAIL" $(WRAP_SURVIVOR_DIR)/run/run.log; then \
+	    grep -m 3 "FAIL" $(WRAP_SURVIVOR_DIR)/run/run.log; \
+	    echo "wrap-sim-survivor: the wrap bench fails on the survivor, as it must"; \
+	else \
+	    tail -5 $(WRAP_SURVIVOR_DIR)/make.log; echo "wrap-sim-survivor: FAIL the bench stopped without BENCH FAIL"; exit 1; \
+	fi
+
+.PHONY: wrap-sim-survivor
+
 .PHONY: wrap-sim wrap-sim-bad

@@ -112,8 +112,12 @@ step budgets-sdc signoff_only signoff/tsp_quarter_budgets.toml sdc "$log_dir/bud
 # Flat timing and targets across both levels
 step --pending flat_timing flat-timing make flat-timing THREADS="$threads"
 step quarter-port-slack make flat-timing-quarter THREADS="$threads"
-step quarter-ir make ir-quarter THREADS="$threads"
-step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_REPORT=build/signoff_ir_quarter/report.json
+# The partition's power run stands where the top's power check takes each partition's figure from
+step quarter-ir make ir-quarter THREADS="$threads" IR_QUARTER_OUT=build/signoff/tsp_quarter
+step tsp-power signoff_only signoff/tsp.toml power build/signoff_power_tsp tsp-power
+step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_REPORT=build/signoff/tsp_quarter/report.json \
+    TOP_SIGNOFF_REPORT=build/signoff_power_tsp/report.json
+step targets-power-bad make targets-power-bad
 
 # Equivalence of the last netlists
 step --pending equiv_final_quarter quarter-equivalence make equiv-final-quarter THREADS="$threads"
@@ -132,7 +136,7 @@ step pins-check-bad make pins-check-bad
 step --pending scan_shift_sim quarter-scan make scan-quarter-sim THREADS="$threads"
 step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
 step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
-step wrap make wrap-sim wrap-sim-bad THREADS="$threads"
+step wrap make wrap-sim wrap-sim-bad wrap-sim-survivor THREADS="$threads"
 step gating make gating-sim gating-sim-bad THREADS="$threads"
 
 finish 0

@@ -95,8 +95,11 @@ TOP_CHAINS_REPORT ?= $(TSP)/place/chains.txt
 # Power and static drop of the partition alone, as sign-off judges them
 # A whole sign-off run of the partition gives the same report, which the targets take by default.
 # The targets also compare the partition power that the top's drop analysis assumed with it.
+# CI writes it where the top's power check finds the partition's own run.
+IR_QUARTER_OUT ?= $(BUILD)/signoff_ir_quarter
+
 ir-quarter: $(QUARTER_FINAL).def
-	signoff run signoff/tsp_quarter.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff_ir_quarter
+	signoff run signoff/tsp_quarter.toml --only power,ir -j $(THREADS) --out $(IR_QUARTER_OUT)
 
 targets: $(TSP)/ir/VDD.voltage.csv
 	$(call final_check,quarter,$(QUARTER)/scan/scan.def,$(QUARTER_FINAL).def,,$(TARGETS_DIR)/check_quarter.log)
@@ -109,5 +112,25 @@ targets: $(TSP)/ir/VDD.voltage.csv
 	    --quarter-chains $(QUARTER_CHAINS_REPORT) --top-chains $(TOP_CHAINS_REPORT) \
 	    --flat-summaries $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING_DIR)/$(run).summary) \
 	    --top-ir $(TOP_IR_DIR) --quarter-signoff $(QUARTER_SIGNOFF_REPORT)
+	python3 scripts/power_target.py $(TOP_SIGNOFF_REPORT)
 
-.PHONY: ir-quarter flat-timing flat-timing-quarter targets
+# Power of the block on the sign-off workload, from the top's sign-off run
+# The power check alone gives the same report.
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/tsp/report.json
+
+power-tsp: $(TSP_FINAL).def
+	signoff run signoff/tsp.toml --only power -j $(THREADS) --out $(BUILD)/signoff_power_tsp
+
+# The power target must fail on release 1.1's figure, and for that reason alone
+POWER_BAD_REPORT = tests/fixtures/power_release_1_1.json
+
+targets-power-bad:
+	@status=0; python3 scripts/power_target.py $(POWER_BAD_REPORT) > $(BUILD)/power_target_bad.txt 2>&1 || status=$$?; \
+	cat $(BUILD)/power_target_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL power_target: 209.895 mW against at most" $(BUILD)/power_target_bad.txt; then \
+	    echo "targets-power-bad: release 1.1's figure failed as it must"; \
+	else \
+	    echo "targets-power-bad: exit $$status, not a miss of the target, so the check does not see it"; exit 1; \
+	fi
+
+.PHONY: ir-quarter flat-timing flat-timing-quarter targets power-tsp targets-power-bad
