@@ -217,3 +217,33 @@ The plan of release 1.2 closes the partition's port budgets that the routed top 
      - medium
      - ``make flat-timing-quarter`` times the partition against the budget setting and writes the worst slack of each port group.
      - ``make flat-timing-quarter`` on ``constraints/tsp_quarter_budgets.sdc``, recorded in ``runs/partition_budgets.rst``
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of release 2.0 brings the layer counters into the RTL, gates the clocks of the top's SRAM ports and idle register groups to reach at most 178.4 mW on the sign-off workload, and lays the top out anew in release 1.0's footprint (``doc/power.rst``). It was reviewed in the same way, against the power record, the specification, the floorplan, the budgets, the RTL of ``u_config``, the SRAM wrappers, the readout and the hit store, the constraints, the SRAM models and the SRAM Liberty, before the gates were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A port clocked only in its access cycles stops with the chip select, write enable and address of its last access latched. After a road-map write through port 0, every lookup of that word on port 1 meets the macro model's collision rule and reads X, and a hit buffer whose last write of one event is read back in the next does the same.
+     - high
+     - Each SRAM port is clocked for its accesses, for one more cycle after them with chip select high, and while the reset is active, so that the macro latches an idle state before its clock stops (``doc/specification.rst``, Clock gating (release 2.0)). Road-map port 0 runs while an access is pending.
+     - the locked bench (``test=review``, ``test=regs``, ``test=workload``) on the RTL and, in sign-off's gate simulation, on both netlists; ``make gating-sim``, whose check 1 finds no port stopped with an access latched, and ``make gating-sim-bad``, where that check fails on ports without the cycle after
+   * - P2
+     - ``access_address`` and ``shift_wdata`` launch the configuration bus and load only on register accesses. Gated, their clock would come late by the gate's delay (0.22 to 0.58 ns at ``ss_100C_1v60``), against 0.197 ns left to the budget of the configuration inputs at release 1.1's top, and the same offset would add to the skew.
+     - high
+     - The bus's launch registers (``access_address``, ``shift_wdata``, ``cfg_write``) stay on the free clock. The top's tree takes each gate's own delay and tree as the gate's insertion delay, so gated sinks arrive with the free registers (``doc/floorplan.rst``, Clock tree).
+     - the budget check of ``make flat-timing`` on release 2.0's top at both corners, the insertion-delay and skew targets of ``make targets``, flat timing and sign-off's timing
+   * - P3
+     - A gate on every register of ``u_config`` that opens on register writes freezes ``events``, the layer counters, ``status``, the read registers and the handshake, so the record headers keep the first event number and the register port stalls.
+     - high
+     - Only the window table, the access data and the road-map load registers of ``u_config`` are gated. The counters, ``status``, ``events``, the read registers, the synchronizers and the handshake stay on the free clock.
+     - the locked bench (``test=workload``, ``test=regs``, ``test=counters``), the wrap bench (``make wrap-sim``), and the split by module in ``runs/power_gating.rst``

@@ -295,9 +295,11 @@ The script places a clkbuf_16 at each corner of the path and at most every 350 u
 
 The vertical run takes the widest met4 gap between supply straps in the channel, and the power grid leaves the lane and the horizontal channel's centre half-way between straps. The trunk nets carry a rule of double width and spacing, are marked as clock nets and are kept from repair.
 
-The top's own loads (6359 flops and the SRAMs' clock pins) are moved to a net of their own behind a root buffer at the pin, and the conventional tree is built on that net alone. The trunk is then not buffered again.
+The top's own loads are moved to a net of their own behind a root buffer at the pin, and the conventional tree is built on that net alone. The trunk is then not buffered again. From release 2.0 these loads are 1,862 flops and the 41 clock gates of the specification (section Clock gating (release 2.0)), which feed the other 4,829 flops and all 16 SRAM clock pins.
 
-The top's registers must see the clock when the partitions' registers do, or every path between the levels loses the difference on setup one way and on hold the other. Each partition's timing view carries its own tree as clock-tree paths, so the partitions' registers see the tap arrival plus that tree. After the conventional tree is built, the script measures the mean latency of the top's registers and puts clkbuf_16 buffers ahead of the tree's root, one at a time, until the difference is less than half a buffer. In the current build the top's registers were 1.70 ns early, and eight buffers left 0.06 ns.
+Each clock gate is placed at the centre of the sinks that it feeds, and the placer legalizes it there. The tree builder then builds a tree on each gate's output net first, and the top's tree afterwards. On the top's tree each gate is a sink whose insertion delay is the gate's own delay plus the tree behind it, so the builder taps the gate earlier by that much and balances the gated sinks against the free flops. In the current build the gates' clock pins arrive from 2.15 to 3.68 ns before the root is delayed: the window table's gate, with 1,280 flops behind it, earliest, and the SRAM ports' gates, each with one clock pin, latest. The mean arrival of the gated sinks was 3.845 ns against 3.821 ns for the free flops, and no gate's sinks were more than 0.23 ns from the free flops' mean. The script reports every gate's branch before and after the root delay (``build/tsp/htree/htree.log``).
+
+The top's registers must see the clock when the partitions' registers do, or every path between the levels loses the difference on setup one way and on hold the other. Each partition's timing view carries its own tree as clock-tree paths, so the partitions' registers see the tap arrival plus that tree. After the conventional tree is built, the script measures the mean latency of the top's sinks, gated and free, and puts clkbuf_16 buffers ahead of the tree's root, one at a time, until the difference is less than half a buffer. In release 1.0's build the top's registers were 1.70 ns early, and eight buffers left 0.06 ns. In release 2.0's build they were 1.36 ns early, and seven buffers left them 0.09 ns late.
 
 The figures below rest on placement parasitics and on the partition's views from its final database, so they are estimates.
 

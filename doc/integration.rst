@@ -527,6 +527,18 @@ Release 1.2 changes no layout. ``make layout-digest`` and ``make layout-digest-e
 
 What changes is the split of the cycle between the top level and the partition ``tsp_quarter`` inside the block (``doc/partition_budgets.rst``, Release 1.2 split). The max budgets of the configuration inputs, ``cfg_rdata`` and the candidates rise to 4.65, 6.15 and 5.75 ns, so that the routed tops of both releases meet every partition budget, and release 1.0's partition meets them in its own sign-off (``signoff/tsp_quarter_budgets.toml``). If you or a later release change the partition, the change must be signed off against ``constraints/tsp_quarter_budgets.sdc``. A partition that meets them keeps the port paths of both tops in time, because both tops are within the same budgets. The partition's own flow still reads release 1.0's budgets in ``constraints/tsp_quarter_func.sdc``, so that make rebuilds the released databases.
 
+Release 2.0
+-----------
+
+Release 2.0 builds the layer counters of release 1.1 from the RTL and gates the clocks of the top level's SRAM ports and idle register groups (``doc/power.rst``, and ``doc/specification.rst``, Clock gating (release 2.0)). The top is laid out anew in release 1.0's outline, pins, macro and partition placement and keep-out, and the partition keeps release 1.0's layout. For the chip, it changes the following.
+
+- Footprint and pins stay. The abstract of release 2.0 has release 1.0's outline and every pin with its direction, use, layer and rectangles (``make pins-check`` against a table taken from release 1.0's ``tsp.lef``). The keep-out for the monitor is where it was, and the met5 shapes over it follow the new top's own wiring, so take the new ``tsp.lef``.
+- Registers. The register map is that of release 1.1, with ``LAYER_STUBS`` at 0xF20 to 0xF27 (``doc/interface.rst``, Register map). Release 1.1's bench passes unchanged on release 2.0's RTL and on both of its netlists. No proof of equality between the two releases' RTL was run.
+- Views to replace. Replace the GDS, the LEF, the top-level netlist ``tsp.v``, the top-level parasitics ``tsp_<corner>.spef``, the timing models ``tsp_<corner>.lib`` and the constraints ``tsp_func.sdc`` and ``tsp_shift.sdc`` with those of ``make views-tsp``. The partition's netlist and parasitics are those of release 1.0.
+- Scan. The top level holds 6,764 scan flops on its ``clk`` chains 40 to 54 (445 flops each) and 89 on chain 55 (``reg_clk``). Flops behind a clock gate share the chains with the others, since ``scan_en`` opens every gate. Patterns made for earlier releases do not fit and must be generated again. The shift simulation passed all 56 chains on the routed netlists (``make scan-top-sim``).
+- Clock. The top's 41 clock gates are the library's ``sky130_fd_sc_hd__sdlclkp_2`` with their test enable on ``scan_en``. The tree balances each gated branch against the free flops (``doc/floorplan.rst``, Clock tree). Over all ``clk`` flops of both levels the insertion delay is 5.911 ns at ``ss_100C_1v60`` with a skew of 0.718 ns against the limit of 0.8 ns, and 2.131 ns with 0.238 ns at ``ff_n40C_1v95`` (``make flat-timing``). The partitions' taps arrive within 1 ps of each other.
+- Power. Sign-off's power check gives 156.947 mW for the block on the sustained workload at ``tt_025C_1v80``, against 209.895 mW for release 1.1, with the same workload, window and assumptions as section Power (``runs/power_gating.rst``).
+
 Not checked
 -----------
 

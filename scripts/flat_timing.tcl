@@ -268,6 +268,14 @@ puts [format "flat timing: %s %d flops, late arrival %s to %s ns (skew %s), %s n
     $label [llength $flops] [dict get $figures clock_late_first] [dict get $figures clock_late_last] \
     [dict get $figures clock_skew] [dict get $figures clock_skew_derated] $insertion [llength $sinks]]
 report_clock_latency -clock $main_clock -digits 3 > $out/$label.clock.rpt
+
+# List the earliest and the latest flops by late arrival
+set order [lsort -real -index 1 [lmap pin $flops arrival $late {list [get_full_name $pin] $arrival}]]
+set file [open $out/$label.clock_ends.txt w]
+foreach row [concat [lrange $order 0 19] [lrange $order end-19 end]] {
+    puts $file [format "%.3f %s" [lindex $row 1] [lindex $row 0]]
+}
+close $file
 report_clock_skew -setup -clock $main_clock -digits 3 >> $out/$label.clock.rpt
 report_clock_skew -hold -clock $main_clock -digits 3 >> $out/$label.clock.rpt
 
