@@ -30,29 +30,32 @@ Continuous integration
      - ``make synth-top``
      - the top synthesizes with the partition as a block
    * - ``floorplan-tsp`` to ``gds-tsp``
-     - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``, ``htree-tsp``, ``cts-tsp``, ``groute-tsp``, ``route-tsp``, ``build/tsp/eco/eco.odb`` (the top's own repair stage of release 1.0; ``make eco-tsp`` builds release 1.1's ECO), ``final-tsp``, ``gds-tsp``
+     - ``make floorplan-tsp``, ``pdn-tsp``, ``place-tsp``, ``check-tsp``, ``early-tsp``, ``htree-tsp``, ``cts-tsp``, ``groute-tsp``, ``route-tsp``, ``eco-tsp`` (the top's own repair stage after routing), ``final-tsp``, ``gds-tsp``
      - each stage passes: the global routes end clean, the router leaves no violation, and the routed top has no negative slack and no limit violation in either mode at either corner
    * - ``layout-digest``
      - ``make layout-digest layout-digest-bad``
-     - the partition's and the top's DEF and GDS equal release 1.0's, and the comparison fails on a moved cell (section Checks of release 1.2)
+     - the partition's DEF and GDS equal release 1.0's, and the comparison fails on a moved cell (section Checks of release 1.2)
    * - ``budgets-sdc``
      - ``signoff run signoff/tsp_quarter_budgets.toml --only sdc``
      - the run exits 0 with ``SIGNOFF PASS`` or ``PARTIAL``
    * - ``flat-timing``
      - ``make flat-timing``
      - flat timing passes (below), with every partition port group within release 1.2's budgets
-   * - ``budget-check-old``
-     - ``make budget-check-old``
-     - the budget check fails with release 1.0's budgets, for groups over budget
    * - ``quarter-port-slack``
      - ``make flat-timing-quarter``
      - the partition's four runs pass against release 1.2's budgets
    * - ``quarter-ir``
-     - ``make ir-quarter``, sign-off's ``ir`` check alone on the routed partition
-     - the partition's static drop is judged, for the targets
+     - ``make ir-quarter``, sign-off's ``power`` and ``ir`` checks on the routed partition, written to ``build/signoff/tsp_quarter``
+     - the partition's power and static drop are judged, for the targets and for the top's power
+   * - ``tsp-power``
+     - ``signoff run signoff/tsp.toml --only power``
+     - the run exits 0 with ``SIGNOFF PASS`` or ``PARTIAL``, and counts each partition with the run of ``quarter-ir``
    * - ``targets``
-     - ``make targets`` with the report of ``quarter-ir``
-     - every target passes (below)
+     - ``make targets`` with the reports of ``quarter-ir`` and ``tsp-power``
+     - every target passes (below), the block's power at most 178.4 mW included
+   * - ``targets-power-bad``
+     - ``make targets-power-bad``
+     - the power target fails on release 1.1's figure (section Power target)
    * - ``quarter-equivalence``
      - ``make equiv-final-quarter``
      - the routed partition netlist is proved equal to the RTL
@@ -65,12 +68,21 @@ Continuous integration
    * - ``views``
      - ``make views-tsp views-check views-check-bad``
      - the hand-off views are built, every read-back passes, and every read-back fails on its bad input (section Hand-off views)
+   * - ``pins-check-bad``
+     - ``make pins-check-bad``
+     - the footprint check fails on the built abstract with one pin moved and with one pin renamed (section Footprint and pins)
    * - ``quarter-scan``, ``tsp-scan``
      - ``make scan-quarter-sim``, ``make scan-top-sim``
      - every chain of the routed partition, and every chain of the routed top with its four partitions, shifts its patterns
    * - ``reset-xcheck``
      - ``make xcheck``
      - no control output of the top is unknown after reset
+   * - ``wrap``
+     - ``make wrap-sim wrap-sim-bad wrap-sim-survivor``
+     - the layer counters wrap, and the wrap bench fails on counters that saturate and on the draw's survivor (section Layer counter wrap-around)
+   * - ``gating``
+     - ``make gating-sim gating-sim-bad``
+     - the clock-gating bench passes on the RTL and fails on its two faulty copies (section Clock gating)
 
 The sign-off command reads ``signoff/pending`` itself and reports ``SIGNOFF OPEN`` when everything that failed is listed there. The project's own checks have the keys ``equiv_final_quarter``, ``equiv_final_top``, ``scan_shift_sim``, ``four_state_sim``, ``flat_timing`` and ``targets``. A failing check whose key is listed does not stop CI and is counted as skipped, and a passing check whose key is still listed is reported, because its row must then be removed.
 
@@ -386,6 +398,18 @@ Not checked in the hand-off views:
 * The LEF's antenna figures are not checked.
 * The abstract's pins are compared with the GDS, which is streamed from the same DEF, not with the routed database.
 
+Footprint and pins
+------------------
+
+Release 2.0 lays the top out anew in release 1.0's footprint, so the chip keeps release 1.0's outline and pins. ``make pins-check`` compares the abstract that ``make views-tsp`` writes (``build/tsp/views/tsp.lef``) with ``tests/cases/tsp_pins_1_0.txt``. ``scripts/pins_check.py --write`` wrote that table from release 1.0's ``tsp.lef``, taken from the clean run of ``820951b``, whose top DEF and GDS had release 1.0's digests, and its header names the command, the run and the file's checksum. The check compares the macro name, size, origin, ``FOREIGN`` and class, and for every pin its direction, use and each port's layers and rectangles, exactly. Ports are compared as sorted sets, so the order of the pins and ports in the file does not matter. Antenna figures and obstructions are read but not compared, because a new layout changes them. The check fails on a missing or unreadable file, a pin that is missing, extra, moved or changed, a different outline and any line that it cannot parse.
+
+``make pins-check-bad`` writes two copies of the built abstract into ``build/checks/views/pins_bad``, one with the first rectangle of ``trk_valid`` moved north by one manufacturing grid step (0.005 um, read from the technology LEF) and one with ``trk_valid`` renamed, and passes only when the check fails on each and names the pin. On release 1.0's abstract the check passed with 529 pins and the outline 2420 x 2420 um, and both copies failed::
+
+    pins check: FAIL pin trk_valid changed, table has: rect trk_valid 1 met3 2419.2 1237.79 2420 1238.09
+    pins check: FAIL pin trk_valid changed, .../moved.lef has: rect trk_valid 1 met3 2419.2 1237.795 2420 1238.095
+    pins check: FAIL pin trk_valid is missing from .../renamed.lef
+    pins check: FAIL pin trk_valid_renamed in .../renamed.lef is not in the table
+
 Equivalent mutants
 ------------------
 
@@ -396,10 +420,12 @@ The sign-off command's ``mutants`` check replaces a mutant that its own proof sh
 
    * - Mutant
      - Why no output changes
-   * - ``rtl/tsp_config.sv`` line 275, ``step == 2'd0`` inverted in ``decode_step`` (survivor 100 of the top's draw)
+   * - ``rtl/tsp_config.sv``, the line that assigns ``decode_step``, with ``step == 2'd0`` inverted (survivor 100 of the top's draw)
      - The read selects are loaded in steps 1 to 3 of an access instead of step 0. The response is taken in step 3 from the selects loaded by step 2, and the address and write bit that they decode are held from the start of the access, so the response is the same.
 
 ``make equiv-mutant-decode-step`` synthesizes the mutated ``tsp_config``, proves that netlist equal to the mutated RTL, and then proves it equal to the unchanged RTL, after three cycles of ``rst_n`` low, with every output compared in every cycle. The first proof passed. The second ended with no answer (exit 2) when its search had used 549 s of the 600 s budget (``build/mutants/decode_step/equiv``), and two earlier runs of the same proof, with 600 s and 900 s, ended the same way. The read-select registers of the two designs differ in step 1 of every access, and the checker found no relation between them. That target therefore fails, and the open tools stand in for this step: ``make miter-mutant-decode-step`` joins both RTL versions in a miter that compares every output in every cycle, from a start of zeros, with every input free, both resets included. ABC then proves the miter's output low by signal correspondence and induction. It passed with ``Networks are equivalent`` (``build/mutants/decode_step/miter/prove.log``).
+
+From release 2.0 ``tsp_config`` holds clock gates. The miter reads them as a latch and an AND (``tests/cases/clock_gate_latch_model.v``), turns every flip-flop and latch into logic at a global step, so that the clock and the gated clocks are free signals, and holds ``scan_en`` at 0. With ``scan_en`` left free the miter found a difference in frame 15, because shift mode opens the access gate in every cycle and the write bit then changes during an access. That is a scan-mode difference only. With ``scan_en`` at 0 it passed in 62 s. The mutant is survivor 103 of release 2.0's draw.
 
 To see the miter fail, invert ``state == BUSY`` on the same line instead. The selects are then loaded while the port is idle and hold the previous access's source::
 
@@ -440,63 +466,51 @@ To see the bench fail, each of the four changes was also made by hand in a copy 
 
     BENCH FAIL: cycle 662 (5898.4 ns): candidate 0fb44 before the first event after reset 3 was closed
 
-Checks of release 1.1
----------------------
+Layer counter wrap-around
+-------------------------
 
-Release 1.1 is an ECO on release 1.0's routed top (``runs/eco_layer_counters.rst``). CI runs its function checks; ``make signoff`` builds its layout and runs the rest.
+A count of 2^32 stubs is out of reach of any bench run, so ``make wrap-sim`` runs a bench of its own, ``tests/cases/layer_counters_wrap_tb.sv``, on the RTL files of ``design.json``. It starts the counters near chosen values by a force on ``u_config.layer_stubs``, sends stubs, and reads every ``LAYER_STUBS`` register through the register port, in two rounds: layers 2 and 5 wrap to 0, layers 0 and 7 carry into bits 31 and 16, and the other layers must keep their values. The second round starts from the complements, with layer 7 at 0xFFFF0000. The target passes only when the bench prints ``BENCH PASS`` and no ``BENCH FAIL``. The bench and its log are in ``build/checks/wrap``.
 
-.. list-table::
-   :header-rows: 1
+``make wrap-sim-bad`` copies ``rtl/`` to ``build/checks/wrap_saturating`` and makes the counters saturate in the copy, finding the counter statement by its text. The target fails when that statement is not on exactly one line of ``rtl/``, or when the bench on the copy does not end in ``BENCH FAIL``::
 
-   * - Check
-     - Command
-     - Passes when
-   * - patches
-     - ``make eco-sources`` (CI step ``eco-sources``)
-     - ``eco/layer_counters/rtl.patch`` and ``tb.patch`` apply cleanly to copies of ``rtl/`` and ``tb/`` under ``build/eco/layer_counters``; a patch that does not apply stops the build
-   * - function of the patched copy
-     - ``signoff run signoff/tsp_counters.toml --only lock,design,bench,coverage,mutants`` (CI step ``eco-function``, in the background beside the flow)
-     - the lock holds, the patched bench passes all 11 runs, coverage and mutants pass
-   * - wrap-around
-     - ``make wrap-eco-sim`` and ``make wrap-eco-sim-bad`` (CI step ``eco-wrap``)
-     - a counter forced near its top wraps to 0 when read through the register port; the bad case, counters that saturate, must fail the bench
-   * - survivors of the sign-off draw on the patched copy
-     - ``make wrap-eco-sim-survivor`` (CI step ``eco-wrap``), ``make miter-mutant-decode-step-eco`` (CI step ``eco-mutant-proof``)
-     - the wrap bench fails on a copy with survivor 10, and survivor 100 is proved equivalent (section Survivors of release 1.1 below)
-   * - four-state reset
-     - ``make xcheck-eco`` (CI step ``eco-xcheck``)
-     - as ``make xcheck``, on the patched RTL
-   * - floorplan and scan
-     - ``make check-eco``
-     - as ``make check-tsp``, on the ECO's final DEF: every chain within 450 flops, pins and keep-out as in release 1.0
-   * - scan shift
-     - ``make scan-eco-sim``
-     - every chain of the ECO's routed top with its four partitions shifts its patterns, with the chain lengths of the ECO's stitch report
-   * - flat timing and targets
-     - ``make flat-timing-eco``, ``make targets-eco``
-     - as ``make flat-timing`` and ``make targets``, on the ECO's netlist, parasitics and drop analysis, the new flops included
-   * - equivalence
-     - ``make equiv-final-eco``
-     - the ECO's routed netlist is proved equal to the patched RTL
-   * - views
-     - ``make views-eco``, ``make views-check-eco``
-     - the views of release 1.1 pass the read-back of section Hand-off views, and the ECO's abstract holds release 1.0's ``tsp.lef`` line for line: the same lines before the pins, every pin block the same, and the same obstructions (``scripts/views_check.py lef-same``). Only the order of the pin blocks may differ. The comparison must also fail on a copy of the ECO's abstract with the pin ``trk_valid`` moved, and it does (``pin trk_valid differs``).
+    [8763.7 ns] FAIL round 0 end: LAYER_STUBS 2 reads ffffffff, expected 00000002
+    [9813.7 ns] FAIL round 0 end: LAYER_STUBS 5 reads ffffffff, expected 00000002
 
-Survivors of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the patched copy the sign-off command's ``mutants`` check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic, so it passes. The two survivors are answered outside its count.
-
-Survivor 10 holds bit 27 of layer 7's count low at the adder's input (``tsp_config.sv`` line 276 of the patched copy, ``u_config.layer_stubs[251]`` stuck at 0). It shows only once that counter has passed 2^27 stubs, which the design's bench cannot reach in its 40 s, and that bench may not reach inside the design to start a counter high. The wrap bench starts each counter near a chosen value by a force and starts layer 7 at 0xFFFF0000 in its second round. ``make wrap-eco-sim-survivor`` runs it on a copy with the mutant written into that line, and passes only when the bench ends in ``BENCH FAIL``::
+The sign-off draw of release 2.0's RTL leaves one survivor in the counters, bit 27 of layer 7's count held at 0 at the adder's input, which the design's bench, with a few hundred stubs a layer, cannot reach. ``make wrap-sim-survivor`` makes that change in a copy under ``build/checks/wrap_survivor`` and passes only when the wrap bench fails on it::
 
     [13363.7 ns] FAIL round 1 start: LAYER_STUBS 7 reads f7ff0000, expected ffff0000
     [16613.7 ns] FAIL round 1 end: LAYER_STUBS 7 reads f7ff0002, expected ffff0002
 
-The wrap bench is not listed as an ``[[extra_bench]]`` of ``signoff/tsp_counters.toml``, because its force reaches inside the design, which the sign-off command's benches must not do, and the same names do not exist in the netlists that it also runs the benches on. At a release the command counts only the design's own bench anyway. A build failure of the mutated copy fails the target too, as was seen once while the target was written.
+The wrap bench is not an ``[[extra_bench]]`` of the sign-off configuration, because its force reaches inside the design, which the sign-off command's benches must not do, and the forced names do not exist in the netlists that the command also runs its benches on.
 
-Survivor 100 is release 1.0's ``decode_step`` mutant, which the patch moves from line 275 to line 293. ``make miter-mutant-decode-step-eco`` proves it equivalent on the patched ``tsp_config`` with the miter of section Equivalent mutants (35 s).
+Clock gating
+------------
 
-CI does not build the ECO's layout; ``make signoff`` builds it and runs every check above. A run of ``make ci`` from a fresh clone of commit ``34a5123``, with an empty build folder and an empty ``HOME``, passed all 33 steps in 29 minutes with 4 threads, beside the clean ``make signoff`` of the same commit (``eco-function`` ran beside the flow and was collected at the end). The run before it, at ``0ac497a``, passed 32 steps in 28 minutes.
+``tests/cases/clock_gating_tb.sv`` was written from the specification's section Clock gating (release 2.0). It drives the top with 146 events, light and heavy, 474 register accesses and a reset in the middle of an event, and checks in every cycle through references into the design:
+
+1. No SRAM port is without a clock edge in a cycle while the chip select that it last latched is low (finding P1).
+2. Each of the 41 gates opens in exactly the cycles that the specification's table gives for its group, and in no other.
+3. Road-map port 0 gets no clock during traffic while no register access is made.
+4. The record headers count up by one, and the window table and road maps read back what was written.
+
+It prints ``BENCH PASS`` only when every check passed and each saw enough, for example every port stopped and restarted and every group both clocked and idle. ``make gating-sim`` runs it, four-state, on ``rtl/`` in under 2 s. ``make gating-sim-bad`` runs it on two copies under ``build/gating``: one whose SRAM ports are not clocked in the cycle after an access, where check 1 must fail, and one whose stub-word queue gate is always open, where check 2 must fail. Both failed::
+
+    BENCH FAIL check 1 failed 216982 times; check 2 failed 10602 times; check 4 failed 9389 times;
+    BENCH FAIL stub-word queue not both clocked and idle; check 2 failed 24592 times;
+
+The bench reads the SRAM models' latched chip selects, so check 1 rests on ``tb/macros``. It is not an ``[[extra_bench]]``, because it reaches inside the design.
+
+Power target
+------------
+
+``scripts/power_target.py`` reads the top's sign-off report and fails when ``power_mw`` is above 178.4 mW, release 2.0's target of 15% below release 1.1's 209.895 mW, when the power check did not pass, when the report holds no figure, or when the power check's notes do not show that each partition counted with its own run. ``make targets`` runs it on ``build/signoff/tsp/report.json``. ``make targets-power-bad`` runs it on ``tests/fixtures/power_release_1_1.json``, release 1.1's figure and notes from the clean run of ``820951b``, and passes only when it fails there with the power over the target::
+
+    FAIL power_target: 209.895 mW against at most 178.4 mW, +0.0% against release 1.1's 209.895 mW
+
+Checks of releases 1.0 and 1.1
+------------------------------
+
+Release 1.1 was an ECO on release 1.0's routed top, and its checks (``check-eco``, ``flat-timing-eco``, ``targets-eco``, ``views-check-eco``, ``equiv-final-eco``, ``scan-eco-sim``, ``xcheck-eco``, ``wrap-eco-sim-survivor``, ``miter-mutant-decode-step-eco``, ``budget-check-old``, ``budget-check-old-eco`` and ``layout-digest-eco``) served the released databases of releases 1.0 and 1.1 only. You run them from the release commits, ``34a5123`` (release 1.1) and ``820951b`` (release 1.2, which added the budget and digest checks of both tops), whose records stay in ``runs/``.
 
 Checks of release 1.2
 ---------------------
@@ -510,11 +524,8 @@ Release 1.2 gives the partition new port budgets that both released tops and rel
      - Command
      - Passes when
    * - port budgets
-     - ``make flat-timing`` (CI step ``flat-timing``), ``make flat-timing-eco``
-     - every timed port group of every copy is within its budget in ``BUDGET_SDC`` on the top of release 1.0 and of release 1.1 (section Port budgets)
-   * - port budgets, bad input
-     - ``make budget-check-old`` (CI step ``budget-check-old``), ``make budget-check-old-eco``
-     - the budget check fails with release 1.0's budgets on the figures of each top, and fails for groups over budget, not for a fault of its inputs
+     - ``make flat-timing`` (CI step ``flat-timing``)
+     - every timed port group of every copy is within its budget in ``BUDGET_SDC`` at ``ss_100C_1v60`` and ``ff_n40C_1v95`` on the top that make builds (section Port budgets)
    * - partition slack per port group
      - ``make flat-timing-quarter`` (CI step ``quarter-port-slack``)
      - the four runs pass; ``func_<corner>.port_slack`` gives the worst slack of each group at the budgets of ``BUDGET_SDC``, and a group without a setup or hold path fails the run unless ``BUDGET_UNTIMED`` names each of its ports
@@ -522,8 +533,8 @@ Release 1.2 gives the partition new port budgets that both released tops and rel
      - ``signoff run signoff/tsp_quarter_budgets.toml`` (in ``make signoff``; CI step ``budgets-sdc`` runs its ``sdc`` check)
      - ``SIGNOFF PASS``. Its ``sdc`` check was seen once to fail with the configuration naming ``constraints/tsp_quarter_func.sdc`` (``runs/partition_budgets.rst``, Release 1.2's budgets); no project check repeats that, since it would test the sign-off command's own check
    * - layouts unchanged
-     - ``make layout-digest`` (CI step ``layout-digest``), ``make layout-digest-eco``
-     - the DEF and GDS of the partition and of the top that make builds have the digests of release 1.0's build, and the ECO's those of release 1.1's (``tests/cases/layout_digests_1_0.txt``, ``layout_digests_1_1.txt``)
+     - ``make layout-digest`` (CI step ``layout-digest``)
+     - the DEF and GDS of the partition that make builds have the digests of release 1.0's partition (``tests/cases/layout_digests_1_0.txt``)
    * - layouts unchanged, bad input
      - ``make layout-digest-bad`` (CI step ``layout-digest``)
      - the comparison fails on a copy of the partition's DEF with one cell moved by one site, and on a copy of its GDS with the reference of one logic cell (not a filler, tap or decap) moved by 0.46 um
@@ -535,9 +546,9 @@ Port budgets
 
 ``scripts/budget_check.py`` reads the budgets (the input and output delays from the mean arrival) from a partition constraint file and the figures of both ``func`` runs. A group fails when its maximum at ``ss_100C_1v60`` exceeds its max budget or its minimum at ``ff_n40C_1v95`` falls below its min budget. The report, ``budgets.txt`` in the flat timing folder, lists the other corner beside each figure. The check also fails on a missing file, a line that it cannot read, a group without figures or without a budget, and a group timed at one corner only. ``quarter_id``, ``scan_in`` and ``scan_out`` may go untimed, because the top ties the first and false paths cut the others in ``func``.
 
-With release 1.0's budgets the check fails on the tops of both releases with six groups over (``runs/partition_budgets.rst``, Release 1.2's budgets), which ``make budget-check-old`` and ``make budget-check-old-eco`` require. With the header line of a figure file deleted it stopped with an error at the first line of figures, without the untimed ports named it stopped at ``quarter_id[*] is not timed``, and with a budget or a figure that is not a finite number (``nan`` included) it stopped at that line. Each run deletes the figure files of an earlier run first, so the check never reads stale figures. ``make flat-timing-quarter`` with ``BUDGET_UNTIMED`` empty failed at the scan ports, which have no path in ``func``. An error exits with 2, which also fails ``make budget-check-old``, since that target wants a miss of the budgets.
+With release 1.0's budgets the check failed on the tops of releases 1.0 and 1.1 with six groups over (``runs/partition_budgets.rst``, Release 1.2's budgets). With the header line of a figure file deleted it stopped with an error at the first line of figures, without the untimed ports named it stopped at ``quarter_id[*] is not timed``, and with a budget or a figure that is not a finite number (``nan`` included) it stopped at that line. Each run deletes the figure files of an earlier run first, so the check never reads stale figures. ``make flat-timing-quarter`` with ``BUDGET_UNTIMED`` empty failed at the scan ports, which have no path in ``func``. An error exits with 2.
 
-The layout digests are taken by ``scripts/layout_digest.py take`` on a build of the release commit, which each digest file names. A DEF's digest leaves out its comment lines, and a GDS's reads the dates of the library and of each structure as zeros. Builds with 4, 6 and 8 threads gave the same digests.
+The layout digests are taken by ``scripts/layout_digest.py take`` on the build that the digest file names. Release 2.0 lays the top out anew, so only the partition's digests are kept. They were taken again from the partition of the clean run of ``820951b`` and equal those of the build of ``7018c3b``. A DEF's digest leaves out its comment lines, and a GDS's reads the dates of the library and of each structure as zeros. Builds with 4, 6 and 8 threads gave the same digests.
 
 Results
 -------
