@@ -17,8 +17,8 @@ Continuous integration
    * - ``tools``
      - ``make tools-present``
      - the four tools are installed
-   * - ``quarter-function``, ``tsp-function``
-     - ``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants``
+   * - ``tsp-function``
+     - ``signoff run signoff/tsp.toml --only lock,design,bench,coverage,mutants``
      - the run exits 0 with ``SIGNOFF PASS``, ``PARTIAL`` or ``OPEN``
    * - ``quarter-flow``
      - ``make flow-quarter views-quarter check-quarter``
@@ -26,6 +26,9 @@ Continuous integration
    * - ``quarter-early``
      - ``make early-quarter``
      - early sign-off of the placed partition passes
+   * - ``quarter-signoff``
+     - ``signoff run signoff/tsp_quarter.toml`` into ``build/signoff/tsp_quarter``
+     - the whole sign-off of the partition exits 0 with ``SIGNOFF PASS`` or ``OPEN``; the top's power check counts each partition with this run, and the targets take its drop
    * - ``tsp-synthesis``
      - ``make synth-top``
      - the top synthesizes with the partition as a block
@@ -44,14 +47,11 @@ Continuous integration
    * - ``quarter-port-slack``
      - ``make flat-timing-quarter``
      - the partition's four runs pass against release 1.2's budgets
-   * - ``quarter-ir``
-     - ``make ir-quarter``, sign-off's ``power`` and ``ir`` checks on the routed partition, written to ``build/signoff/tsp_quarter``
-     - the partition's power and static drop are judged, for the targets and for the top's power
    * - ``tsp-power``
      - ``signoff run signoff/tsp.toml --only power``
-     - the run exits 0 with ``SIGNOFF PASS`` or ``PARTIAL``, and counts each partition with the run of ``quarter-ir``
+     - the run exits 0 with ``SIGNOFF PASS`` or ``PARTIAL``, and counts each partition with the run of ``quarter-signoff``
    * - ``targets``
-     - ``make targets`` with the reports of ``quarter-ir`` and ``tsp-power``
+     - ``make targets`` with the reports of ``quarter-signoff`` and ``tsp-power``
      - every target passes (below), the block's power at most 178.4 mW included
    * - ``targets-power-bad``
      - ``make targets-power-bad``
@@ -66,8 +66,8 @@ Continuous integration
      - ``make miter-mutant-decode-step``
      - the ``decode_step`` mutant is proved equivalent (section Equivalent mutants)
    * - ``views``
-     - ``make views-tsp views-check views-check-bad``
-     - the hand-off views are built, every read-back passes, and every read-back fails on its bad input (section Hand-off views)
+     - ``make views-tsp views-check views-check-bad pins-check``
+     - the hand-off views are built, every read-back passes, every read-back fails on its bad input (section Hand-off views), and the abstract keeps release 1.0's outline and pins
    * - ``pins-check-bad``
      - ``make pins-check-bad``
      - the footprint check fails on the built abstract with one pin moved and with one pin renamed (section Footprint and pins)

@@ -82,19 +82,28 @@ signoff_only() {
     [ "$status" -eq 0 ] && tail -n 1 "$log_dir/$4.log" | grep -qE "^SIGNOFF (PASS|PARTIAL)"
 }
 
+# Run the whole sign-off of one level, passing only on a clean exit with a pass or an open verdict
+signoff_whole() {
+    local status=0
+    signoff run "$1" -j "$threads" --out "$2" || status=$?
+    [ "$status" -eq 0 ] && tail -n 1 "$log_dir/$3.log" | grep -qE "^SIGNOFF (PASS|OPEN)"
+}
+
 export threads log_dir
-export -f signoff_function signoff_only
+export -f signoff_function signoff_only signoff_whole
 
 echo "ci: $threads threads, at most $step_limit s a step"
 
 # Tools and function
 step tools make tools-present
-step quarter-function signoff_function signoff/tsp_quarter.toml "$log_dir/quarter_function" quarter-function
 step tsp-function signoff_function signoff/tsp.toml "$log_dir/tsp_function" tsp-function
 
 # Partition to GDS, its checks and early sign-off
 step quarter-flow make flow-quarter views-quarter check-quarter THREADS="$threads"
 step quarter-early make early-quarter
+
+# Whole sign-off of the partition, whose run the top's power check and the targets take
+step quarter-signoff signoff_whole signoff/tsp_quarter.toml build/signoff/tsp_quarter quarter-signoff
 
 # Top level to GDS
 step tsp-synthesis make synth-top THREADS="$threads"
@@ -112,11 +121,8 @@ step budgets-sdc signoff_only signoff/tsp_quarter_budgets.toml sdc "$log_dir/bud
 # Flat timing and targets across both levels
 step --pending flat_timing flat-timing make flat-timing THREADS="$threads"
 step quarter-port-slack make flat-timing-quarter THREADS="$threads"
-# The partition's power run stands where the top's power check takes each partition's figure from
-step quarter-ir make ir-quarter THREADS="$threads" IR_QUARTER_OUT=build/signoff/tsp_quarter
 step tsp-power signoff_only signoff/tsp.toml power build/signoff_power_tsp tsp-power
-step --pending targets targets make targets THREADS="$threads" QUARTER_SIGNOFF_REPORT=build/signoff/tsp_quarter/report.json \
-    TOP_SIGNOFF_REPORT=build/signoff_power_tsp/report.json
+step --pending targets targets make targets THREADS="$threads" TOP_SIGNOFF_REPORT=build/signoff_power_tsp/report.json
 step targets-power-bad make targets-power-bad
 
 # Equivalence of the last netlists
@@ -127,7 +133,7 @@ step --pending equiv_final_top tsp-equivalence make equiv-final-top THREADS="$th
 step mutant-proof make miter-mutant-decode-step
 
 # Hand-off views and their read-back, which must also fail on bad inputs
-step views make views-tsp views-check views-check-bad THREADS="$threads"
+step views make views-tsp views-check views-check-bad pins-check THREADS="$threads"
 
 # Footprint check against release 1.0's pins, which must fail on a moved and on a renamed pin
 step pins-check-bad make pins-check-bad

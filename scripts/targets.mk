@@ -95,11 +95,8 @@ TOP_CHAINS_REPORT ?= $(TSP)/place/chains.txt
 # Power and static drop of the partition alone, as sign-off judges them
 # A whole sign-off run of the partition gives the same report, which the targets take by default.
 # The targets also compare the partition power that the top's drop analysis assumed with it.
-# CI writes it where the top's power check finds the partition's own run.
-IR_QUARTER_OUT ?= $(BUILD)/signoff_ir_quarter
-
 ir-quarter: $(QUARTER_FINAL).def
-	signoff run signoff/tsp_quarter.toml --only power,ir -j $(THREADS) --out $(IR_QUARTER_OUT)
+	signoff run signoff/tsp_quarter.toml --only power,ir -j $(THREADS) --out $(BUILD)/signoff_ir_quarter
 
 targets: $(TSP)/ir/VDD.voltage.csv
 	$(call final_check,quarter,$(QUARTER)/scan/scan.def,$(QUARTER_FINAL).def,,$(TARGETS_DIR)/check_quarter.log)
