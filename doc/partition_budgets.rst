@@ -168,7 +168,7 @@ Budgets at the final layout
 
 The flat timing runs (``make flat-timing``, ``scripts/flat_timing.tcl``) measure what the routed top gives each copy's port groups and write it to ``build/checks/flat_timing/func_<corner>.port_figures``, with the worst path behind each figure in ``func_<corner>.port_paths.rpt``. An input's figure is its arrival at the partition's pin, and an output's is the time that the top's path from the pin needs, found from the required time at the pin. Both count from the mean of the early and late clock arrival at that copy's registers, as the budgets do.
 
-The budget check (``scripts/budget_check.py``) then compares each group's maximum at ``ss_100C_1v60`` with its max budget and its minimum at ``ff_n40C_1v95`` with its min budget, and fails ``make flat-timing`` when a group is over. The budget file is a setting, ``BUDGET_SDC``, which defaults to release 1.2's ``constraints/tsp_quarter_budgets.sdc``. ``make flat-timing-eco`` runs the same check on release 1.1's top. ``make budget-check-old`` and ``make budget-check-old-eco`` must see the check fail with release 1.0's budgets on the figures of each top, and fail if it passes.
+The budget check (``scripts/budget_check.py``) then compares each group's maximum at ``ss_100C_1v60`` with its max budget and its minimum at ``ff_n40C_1v95`` with its min budget, and fails ``make flat-timing`` when a group is over. The budget file is a setting, ``BUDGET_SDC``, which defaults to release 1.2's ``constraints/tsp_quarter_budgets.sdc``. At release 1.2, ``make flat-timing-eco`` ran the same check on release 1.1's top, and ``make budget-check-old`` and ``make budget-check-old-eco`` had to see the check fail with release 1.0's budgets on the figures of each top. Those targets served the released tops and are run from commit ``820951b``. From release 2.0, ``make flat-timing`` runs the check on release 2.0's top at both corners.
 
 With release 1.0's budgets, six port groups are over on the tops of both releases: the candidates of ``u_quarter0``, the configuration inputs of ``u_quarter1`` and ``u_quarter2``, and ``cfg_rdata`` of ``u_quarter1`` to ``u_quarter3``. Every path still met timing, because the partition's inside had more margin than the excess. A first attempt raised the three budgets to 4.6, 5.8 and 5.6 ns and closed the partition against them. The partition closed, but the top, placed anew around the new timing views, left one global-route edge over capacity, so that attempt was not taken (``runs/closure_findings.rst``, Partition budgets against the routed top). The causes of each group are in ``runs/partition_budgets.rst``.
 

@@ -96,7 +96,7 @@ The sizes of the signed-off layouts are below, from the final stage's ``layout.t
 
 The requirements estimated about 102,000 placed cells. The layouts place 139,732, or 37% more. Synthesis gives 109,273 cells, and buffering, the clock trees, hold repair, tie cells and the port buffers add the rest.
 
-These figures are those of release 1.0. Release 1.1 adds cells to the top level by an ECO on the layout of release 1.0 and leaves the partitions as they are. The cells that the ECO adds are counted in ``runs/eco_layer_counters.rst``.
+These figures are those of release 1.0. Release 1.1 adds cells to the top level by an ECO on the layout of release 1.0 and leaves the partitions as they are. The cells that the ECO adds are counted in ``runs/eco_layer_counters.rst``. Release 2.0 lays the top out anew with the layer counters and the clock gates; its top level holds fewer cells than release 1.0's, because the gated register groups lost their load muxes (``README.rst``, Targets and results).
 
 Pipeline
 --------
@@ -336,7 +336,7 @@ The ordering rule of the interface document (section Accesses that meet the pipe
 Clock gating (release 2.0)
 --------------------------
 
-Release 2.0 stops the clock of the SRAM ports and of the top's larger register groups in the cycles in which they do not load. Each gate is the library's integrated clock gate ``sky130_fd_sc_hd__sdlclkp_2``, instantiated through ``clock_gate`` as in the partition. Its latch takes the enable while ``clk`` is low, so the gated edge at the end of cycle n comes only if the enable was 1 in cycle n. The test enable of every gate is ``scan_en``, so ``shift`` clocks every flip-flop and SRAM port. A gated register group has no reset and no load condition of its own: the gate's enable is its load condition. The layer counters, ``status``, ``events``, the read registers, the request and reset-state synchronizers and the handshake of ``tsp_config`` change outside register writes and stay on the free clock, as do ``access_address``, ``shift_wdata`` and ``cfg_write``, which launch the configuration bus to the partitions.
+Release 2.0 stops the clock of the SRAM ports and of the top's larger register groups in the cycles in which they do not load. Each gate is the library's integrated clock gate ``sky130_fd_sc_hd__sdlclkp``, instantiated through ``clock_gate`` as in the partition at drive strength 2, which the layout's repair may change. Its latch takes the enable while ``clk`` is low, so the gated edge at the end of cycle n comes only if the enable was 1 in cycle n. The test enable of every gate is ``scan_en``, so ``shift`` clocks every flip-flop and SRAM port. A gated register group has no reset and no load condition of its own: the gate's enable is its load condition. The layer counters, ``status``, ``events``, the read registers, the request and reset-state synchronizers and the handshake of ``tsp_config`` change outside register writes and stay on the free clock, as do ``access_address``, ``shift_wdata`` and ``cfg_write``, which launch the configuration bus to the partitions.
 
 The table gives, for each gated group, the cycles in which it must be clocked. "The cycle after" is the cycle that follows a cycle with the enable set. ``rst_n`` active means the synchronized reset, ``rst_sync_n`` at the top, is 0. A gate also opens in other cycles only where the table's condition holds there, such as the first cycle of a reset.
 

@@ -115,7 +115,7 @@ puts "H-tree: [llength $trunk_cells] buffers from the pin to the taps"
 
 # Move the top's own clock loads onto a net of their own
 # The conventional tree is then built on that net alone, and the trunk keeps its buffers.
-set gate_master sky130_fd_sc_hd__sdlclkp_2
+set gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set top_loads {}
 set gates {}
 foreach iterm [$clock_net getITerms] {
@@ -124,7 +124,7 @@ foreach iterm [$clock_net getITerms] {
         continue
     }
     lappend top_loads [string cat [$inst getName] / [[$iterm getMTerm] getName]]
-    if {[[$inst getMaster] getName] eq $gate_master} {
+    if {[string match $gate_pattern [[$inst getMaster] getName]]} {
         lappend gates $inst
     }
 }
