@@ -58,7 +58,12 @@ $(TSP)/tsp_congestion.png: $(TSP)/place/place.odb $(TSP)/congestion/congestion.r
 	    PICTURE_MARKERS=$(TSP)/congestion/congestion.rpt \
 	    openroad -exit -no_init flow/tsp_picture.tcl > $(TSP)/picture_congestion.log 2>&1
 
-picture-tsp: $(TSP)/tsp_placed.png $(TSP)/tsp_congestion.png
+# Picture of the routed top
+$(TSP)/tsp_routed.png: $(TSP_FINAL).def flow/tsp_picture.tcl
+	env $(tsp_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TSP_FINAL).def PICTURE=$@ \
+	    openroad -exit -no_init flow/tsp_picture.tcl > $(TSP)/picture_routed.log 2>&1
+
+picture-tsp: $(TSP)/tsp_placed.png $(TSP)/tsp_congestion.png $(TSP)/tsp_routed.png
 
 # Floorplan and scan targets of the placed top
 check-tsp: $(TSP)/place/place.odb

@@ -442,3 +442,30 @@ Not checked
 * Glitch power is left out, since the activity comes from a simulation without cell delays.
 * The SRAM figures rest on the typical-only Liberty, which has no access energy, so every SRAM figure is an estimate. A port's saving from gating is what that model charges for its clock, not what the macro would draw.
 * The unnamed logic, the repair buffers and the ECO's logic (24.1 mW in release 1.1) cannot be given to a module by name.
+
+Layout of release 2.0
+---------------------
+
+The top was laid out anew from the gated RTL by the top's flow (``make flow-tsp``), with release 1.0's partition, floorplan script and pins. Each run below started from synthesis or from the stage that its change touched, with 6 or 8 threads and the same result at either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 1, first gated RTL (``ddd6fcb``)
+     - gates on a root of their own, tree built in one call, then buffers ahead of each gate until every gated branch reached the latest
+     - stopped at the tree: the gated branches came out 0.3 to 2.4 ns after their gates (a single SRAM pin against the 968 flops of the queue), and 16 rounds of padding placed 564 buffers and still left the latest branch after the partitions' registers
+   * - 2, gated trees first, then the top's tree with the gates as sinks
+     - the tree builder takes each gate's delay and tree as its insertion delay
+     - gated sinks at 3.458 ns against 3.444 ns for the free flops before the root's delay, every gate's mean within 0.17 ns; routed, setup +0.310 ns and hold +0.064 ns, but the scan enable's slew 0.51 ns on two pins against 0.50 ns, and setup -0.226 ns at global route on road-map port 0's gate enable through the lookup-address compare
+   * - 3, road-map port 0 gated on ``map_pending`` (``f1a516e``), scan enable repaired with a 10% slew margin
+     - enable from a register
+     - the global route after repair left 1 gcell edge over capacity (23 on 22 tracks) at the north-east corner of road map 0's read channel, and a route from scratch left the same edge
+   * - 4, as 3 with the layer counters fenced below road map 0
+     - counters away from the column gap
+     - 2,954 edges over capacity, since the counters' read data then crossed the road-map column to the response register; not taken
+   * - 5, as 3 with the hit store's valid masks back in the readout's fence
+     - the fence pattern still named ``valid_mask``, the masks' release 1.0 name, so run 3 placed the 448 mask flops outside the corridor
+     - no overflow after repair, setup +0.565 ns at global route; routed, setup +0.478 ns and hold +0.246 ns at ``ss_100C_1v60`` and +0.079 ns at ``ff_n40C_1v95``, no limit, router or antenna violation
