@@ -537,7 +537,7 @@ Release 2.0 builds the layer counters of release 1.1 from the RTL and gates the 
 - Views to replace. Replace the GDS, the LEF, the top-level netlist ``tsp.v``, the top-level parasitics ``tsp_<corner>.spef``, the timing models ``tsp_<corner>.lib`` and the constraints ``tsp_func.sdc`` and ``tsp_shift.sdc`` with those of ``make views-tsp``. The partition's netlist and parasitics are those of release 1.0.
 - Scan. The top level holds 6,764 scan flops on its ``clk`` chains 40 to 54 (445 flops each) and 89 on chain 55 (``reg_clk``). Flops behind a clock gate share the chains with the others, since ``scan_en`` opens every gate. Patterns made for earlier releases do not fit and must be generated again. The shift simulation passed all 56 chains on the routed netlists (``make scan-top-sim``).
 - Clock. The top's 41 clock gates are the library's ``sky130_fd_sc_hd__sdlclkp_2`` with their test enable on ``scan_en``. The tree balances each gated branch against the free flops (``doc/floorplan.rst``, Clock tree). Over all ``clk`` flops of both levels the insertion delay is 5.911 ns at ``ss_100C_1v60`` with a skew of 0.718 ns against the limit of 0.8 ns, and 2.131 ns with 0.238 ns at ``ff_n40C_1v95`` (``make flat-timing``). The partitions' taps arrive within 1 ps of each other.
-- Power. Sign-off's power check gives 156.947 mW for the block on the sustained workload at ``tt_025C_1v80``, against 209.895 mW for release 1.1, with the same workload, window and assumptions as section Power (``runs/power_gating.rst``).
+- Power. Sign-off's power check gives 156.788 mW for the block on the sustained workload at ``tt_025C_1v80``, against 209.895 mW for release 1.1, with the same workload, window and assumptions as section Power (``runs/power_gating.rst``).
 
 Not checked
 -----------

@@ -76,7 +76,7 @@ Each change below is a clock gate of the library (``sky130_fd_sc_hd__sdlclkp_2``
      - 53
      - 41 gates; the top's tree balances every gated branch against the free registers
 
-The estimate reaches about 157 mW, 21 mW below the target. It rests on the typical-only SRAM Liberty, which charges the clock pin and not the access, and on a simulation without glitches.
+The estimate reaches about 157 mW, 21 mW below the target. It rests on the typical-only SRAM Liberty, which charges the clock pin and not the access, and on a simulation without glitches. The routed top of release 2.0 measured 156.788 mW (``runs/power_gating.rst``, Release 2.0 after gating): the SRAM ports saved 26.2 mW as estimated, and the registers and the clock tree together 25.5 mW against the 27 mW estimated for the register groups.
 
 Every gate costs timing in the same way. Its clock pin arrives ahead of the sinks that it feeds by its own delay and tree, so its enable path has that much less time. The enables are registers or short decodes of registers, and the road-map port 0 gate runs on ``map_pending``, a register, rather than on ``map_enable``, which waits for a compare with the lookup address. The top's tree balances each gate's sinks against the free registers (``doc/floorplan.rst``, section Clock tree), so paths between gated and free registers keep release 1.1's margins. Test costs nothing: shift mode opens every gate, and the 16 registers of the cycle after join the top's chains.
 

@@ -326,3 +326,33 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 212,116, 454,674, 473,467, 212,116 (sign-off's count)
      - ``signoff_clean.rst``, Release 1.2; ``partition_budgets.rst``
+   * - Release 1.1's power split by class, part and SRAM port, clean run of 820951b
+     - top release 1.1
+     - sign-off's power check, read by ``scripts/power_split.py``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_gating.rst``, Release 1.1 before gating
+   * - Release 2.0, gated top, runs 1 to 5 of its layout
+     - top
+     - tree to routed
+     - +0.310 (run 2) to +0.478 (run 5); -0.226 and -1.320 at global route in runs 2 and 3
+     - 0 at the end
+     - +0.064 (run 2), +0.079 (run 5)
+     - 1 edge (run 3), 2,954 edges (run 4), 0 (run 5)
+     - 0
+     - 465,871 (run 5, ``layout.txt``)
+     - ``power_gating.rst``, Layout of release 2.0
+   * - Release 2.0, whole sign-off of the top with ``--record`` on the working build of run 5
+     - top
+     - whole sign-off
+     - +0.582
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 468,426 (sign-off's count)
+     - ``power_gating.rst``, Release 2.0 after gating (156.788 mW); the figures in ``signoff.csv``

@@ -443,6 +443,145 @@ Not checked
 * The SRAM figures rest on the typical-only Liberty, which has no access energy, so every SRAM figure is an estimate. A port's saving from gating is what that model charges for its clock, not what the macro would draw.
 * The unnamed logic, the repair buffers and the ECO's logic (24.1 mW in release 1.1) cannot be given to a module by name.
 
+Release 2.0 after gating
+------------------------
+
+The figures come from the whole sign-off of release 2.0's top with ``--record`` on a working build of the RTL and layout scripts of commit ``f96a90f`` (``build/signoff/tsp``), run 5 of the layout below, with the partition signed off on the same build. The workload, window and corner are those of release 1.1's run above. They were produced by::
+
+    python3 scripts/power_split.py build/signoff/tsp build/tsp/final/tsp.def
+
+The clean run of release 2.0 rebuilt the same layout and gave the same figures (``runs/signoff_clean.rst``, Release 2.0, and ``runs/excerpts/power_release_2_0.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.1
+     - Release 2.0
+     - Change
+   * - ``power_mw``
+     - 209.895
+     - 156.788
+     - -53.107 (-25.3%)
+   * - ``clock_power_mw``
+     - 19.068
+     - 12.269
+     - -6.799
+   * - ``sequential_power_mw``
+     - 31.259
+     - 12.536
+     - -18.723
+   * - ``combinational_power_mw``
+     - 24.236
+     - 22.909
+     - -1.327
+   * - ``macro_power_mw``
+     - 135.332
+     - 109.075
+     - -26.257
+   * - ``internal_power_mw``
+     - 85.226
+     - 38.954
+     - -46.272
+   * - ``switching_power_mw``
+     - 31.453
+     - 24.617
+     - -6.836
+   * - ``leakage_power_mw``
+     - 0.109
+     - 0.109
+     - 0
+
+By part, in the groups of the release 1.0 record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Release 1.1
+     - Release 2.0
+   * - SRAMs, Liberty
+     - 42.225
+     - 15.967
+   * - SRAMs, 6 mW each from the limits
+     - 48.000
+     - 48.000
+   * - Partitions
+     - 45.108
+     - 45.108
+   * - Clock tree, the 41 gates included (0.222 mW)
+     - 19.068
+     - 12.269
+   * - ``u_readout`` registers
+     - 14.589
+     - 4.249
+   * - ``u_config`` registers
+     - 9.001
+     - 2.398
+   * - ``u_hit_store`` registers
+     - 2.850
+     - 0.962
+   * - ``u_merge``, ``u_input``, ``u_record`` registers
+     - 3.806
+     - 3.826
+   * - Vote broadcast, registers and repeaters
+     - 1.930
+     - 2.271
+   * - Repeaters and buffers, the vote repeaters left out
+     - 18.581
+     - 16.782
+   * - Hold cells
+     - 0.145
+     - 0.223
+   * - Other logic
+     - 4.484
+     - 4.545
+   * - ``u_reg_port``, reset synchronizers, partition resets, and the SRAM ports' cycle-after registers
+     - 0.109
+     - 0.191
+
+The readout's registers fell by 10.3 mW, ``u_config``'s by 6.6 mW and the hit store's by 1.9 mW, which is 18.8 mW. The plan estimated 26.9 mW for these groups with their share of the leaf buffers, and the clock tree, which holds those buffers, fell by 6.8 mW although the gates themselves added 0.222 mW, 25.6 mW together. The layout's repair placed fewer timing buffers and more slew buffers, and the repeaters fell by 1.8 mW in all.
+
+Each SRAM port's clock now toggles in its selected cycles and one cycle after each burst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock toggles against ``clk``, release 2.0
+     - Clock-pin power each, release 1.1 (mW)
+     - Release 2.0 (mW)
+     - Saving of the four (mW)
+   * - Road maps, port 0
+     - 0.000
+     - 3.100
+     - 0.000
+     - 12.400
+   * - Road maps, port 1
+     - 0.510 to 0.521
+     - 3.100
+     - 1.580 to 1.614
+     - 6.011
+   * - Hit buffers, port 0
+     - 0.510 to 0.521
+     - 2.153
+     - 1.097 to 1.121
+     - 4.175
+   * - Hit buffers, port 1
+     - 0.575
+     - 2.153
+     - 1.238
+     - 3.660
+   * - All 16 ports
+     -
+     -
+     -
+     - 26.246
+
+The saving of 26.2 mW is the estimate of the section above, which assumed one extra cycle per burst. The read ports run for 0.575 of the cycles against 0.558 selected, the write and lookup ports for 0.51 to 0.52 against 0.40 to 0.41, so the cycle after each burst costs 1.7 and 11 points of clock there.
+
+The sign-off command solved the drop anew at this power. The worst static drop of the top fell from 0.376% (6.77 mV) on VDD and 0.371% on VSS at release 1.1 to 0.261% (4.70 mV) and 0.255% (4.58 mV), both at ``u_hit_buffer2``, against at most 2%. The project's summed drop (``make targets``), which loads each partition with 11.3 mW and gives the top's cells default activity, is 0.256% on VDD and 0.247% on VSS, against under 3%.
+
 Layout of release 2.0
 ---------------------
 
