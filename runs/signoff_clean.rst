@@ -170,3 +170,51 @@ The figures of releases 1.0 and 1.1 came out as in their own clean runs. ``tsp_q
 ``signoff run signoff/tsp_quarter_budgets.toml --release`` was then run on the clean run's build, in the same clone: ``SIGNOFF PASS tsp_quarter_budgets: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``, exit 0, in 7 minutes with 8 threads, with the figures of the run above.
 
 An earlier clean run, of commit ``1b1a05d``, started at 02:51 UTC and ended after 75 minutes with the same four verdicts, the same 29 project checks passing and the same figures, and ``signoff run --release`` on its build also ended in ``SIGNOFF PASS tsp_quarter_budgets: 29 passed``. A read of its result found ways in which the new checks could pass on bad input (a figure of ``nan``, figure files left by an earlier run, a port group without a path, and a GDS copy that moved a via rather than a cell). ``7f20d69`` closed them (``doc/checks.rst``, Port budgets), so the run was made again.
+
+Release 2.0
+-----------
+
+This is the run behind release 2.0. It was made from a fresh clone of commit ``d8ed864``, with ``build`` an empty link to a folder under ``/var/cache`` and the locked limits beside the clone, by one command::
+
+    make signoff THREADS=8
+
+It started at 09:10 UTC on 2026-12-25 and finished at 09:56 UTC, after 46 minutes, with exit 0. CI ran beside it from another fresh clone of the same commit. It rebuilt both levels from the RTL to GDS with the partition's views and the top's hand-off views, ran the whole sign-off of ``tsp_quarter``, ``tsp`` and ``tsp_quarter_budgets`` without ``--record``, so that the record check compared each with ``runs/signoff.csv``, and then every project check. ``runs/excerpts/signoff_release_2_0.txt`` holds every check line of the three sign-off runs and the project checks' results, ``power_release_2_0.txt`` the power split and the targets, and ``clock_gates_release_2_0.txt`` the gated branches of the tree, the earliest and latest flops and the port budgets, all written by ``scripts/release_excerpts.sh``.
+
+::
+
+    SIGNOFF PASS tsp_quarter: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tsp_quarter_budgets: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    signoff: 46 minutes, exit 0
+
+All 23 project checks passed. The partition's figures equal those of release 1.0, and its DEF and GDS equal release 1.0's (``make layout-digest``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsp``, release 2.0
+   * - Setup and hold slack, both modes, three corners (ns)
+     - +0.582, +0.077
+   * - Flat setup and hold slack across both levels (ns)
+     - +0.478, +0.079
+   * - Insertion delay and skew over 19,255 ``clk`` flops, ``ss_100C_1v60`` (ns)
+     - 5.911, 0.718
+   * - Standard-cell area, sign-off's count (um2)
+     - 468,426
+   * - Power on the sustained workload (mW)
+     - 156.788
+   * - Static drop, sign-off's own, VDD (%)
+     - 0.261
+   * - Coverage of lines and branches
+     - 99.7%, 98.8%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+   * - Port groups within release 1.2's budgets
+     - 28 of 28, least max margin 0.181 ns
+   * - Outline and pins against release 1.0's abstract
+     - equal, 529 pins
+
+The two survivors of the draw are survivor 11, bit 27 of layer 7's count held at 0, which ``make wrap-sim-survivor`` shows the wrap bench catching, and survivor 103, the ``decode_step`` mutant, which ``make miter-mutant-decode-step`` proves equivalent with ``scan_en`` at 0. The power split of this run equals that of the working build's record run, line for line but for the run folder (``runs/power_gating.rst``, Release 2.0 after gating).
+
+CI was run from another fresh clone of the same commit with an empty ``HOME``, beside this run: 35 steps passed in 42 minutes.

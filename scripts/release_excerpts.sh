@@ -39,7 +39,7 @@ echo "release excerpts: writing $out/signoff_release_2_0.txt"
 } > "$out/signoff_release_2_0.txt"
 grep -q "^signoff: [0-9]* minutes" "$out/signoff_release_2_0.txt" \
     || { echo "release excerpts: no result line of make signoff in $make_log"; exit 1; }
-grep -q "^SIGNOFF [A-Z]* tsp " "$out/signoff_release_2_0.txt" \
+grep -q "^SIGNOFF [A-Z]* tsp:" "$out/signoff_release_2_0.txt" \
     || { echo "release excerpts: no verdict of tsp"; exit 1; }
 
 # Power by class, part and SRAM port, and the targets
