@@ -553,6 +553,10 @@ The layout digests are taken by ``scripts/layout_digest.py take`` on the build t
 Results
 -------
 
+A run of ``make ci`` from a fresh clone of commit ``d8ed864``, release 2.0, with an empty build folder and an empty ``HOME``, took 42 minutes with 4 threads, beside the clean ``make signoff`` of the same commit, which took 8 threads of the 15 cores (``runs/signoff_clean.rst``, Release 2.0). All 35 steps passed. The longest were ``quarter-signoff`` (882 s), ``tsp-function`` (652 s) and ``tsp-power`` (276 s).
+
+The table below is that of release 1.0.
+
 A run of ``make ci`` from a fresh clone of commit ``7018c3b``, with no ``build`` folder and an empty ``HOME``, took 27 minutes with 4 threads, beside the clean ``make signoff`` of the same commit (``runs/signoff_clean.rst``). All 28 steps passed. The earlier run at ``b608842`` had 26 steps and also took 27 minutes.
 
 .. list-table::

@@ -356,3 +356,13 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 468,426 (sign-off's count)
      - ``power_gating.rst``, Release 2.0 after gating (156.788 mW); the figures in ``signoff.csv``
+   * - Release 2.0, clean ``make signoff`` (commit d8ed864)
+     - partition, top, partition at release 1.2's budgets
+     - whole sign-off, release bars
+     - +0.442, +0.582, +0.247
+     - 0
+     - +0.086, +0.077, +0.086
+     - 0
+     - 0
+     - 212,116, 468,426, 212,116 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.0; ``power_gating.rst``
