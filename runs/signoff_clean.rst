@@ -217,4 +217,6 @@ All 23 project checks passed. The partition's figures equal those of release 1.0
 
 The two survivors of the draw are survivor 11, bit 27 of layer 7's count held at 0, which ``make wrap-sim-survivor`` shows the wrap bench catching, and survivor 103, the ``decode_step`` mutant, which ``make miter-mutant-decode-step`` proves equivalent with ``scan_en`` at 0. The power split of this run equals that of the working build's record run, line for line but for the run folder (``runs/power_gating.rst``, Release 2.0 after gating).
 
+``signoff run signoff/tsp.toml --release`` was then run on the clean run's build, in the same clone, with 8 threads: ``SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults``, exit 0, with the figures of the run above. The partition's layout is release 1.0's, whose own release run passed at ``7018c3b``, so it was not run again with ``--release``.
+
 CI was run from another fresh clone of the same commit with an empty ``HOME``, beside this run: 35 steps passed in 42 minutes.
