@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${CI_THREADS:-4}
+threads=${CI_THREADS:-8}
 step_limit=${CI_STEP_TIMEOUT:-3600}
 log_dir=build/ci
 mkdir -p "$log_dir"
