@@ -86,7 +86,7 @@ Continuous integration
 
 The sign-off command reads ``signoff/pending`` itself and reports ``SIGNOFF OPEN`` when everything that failed is listed there. The project's own checks have the keys ``equiv_final_quarter``, ``equiv_final_top``, ``scan_shift_sim``, ``four_state_sim``, ``flat_timing`` and ``targets``. A failing check whose key is listed does not stop CI and is counted as skipped, and a passing check whose key is still listed is reported, because its row must then be removed.
 
-Every step runs with 4 threads (``CI_THREADS``) and is stopped after 3600 s (``CI_STEP_TIMEOUT``), which counts as a failure. CI must stay well under 180 minutes and aims at 30. The time of a run from a fresh clone is given under Results.
+Every step runs with 8 threads (``CI_THREADS``, 4 up to release 1.2) and is stopped after 3600 s (``CI_STEP_TIMEOUT``), which counts as a failure. CI must stay well under 180 minutes and aims at 30. The time of a run from a fresh clone is given under Results.
 
 The final stage of each level (``flow/final_checks.tcl``) stops on a macro that is not fixed, leaves the core or overlaps another, and, after the supplies are joined, on a supply pin that no net reaches. To see them fail, a copy of the routed top's database with ``u_quarter1`` moved onto ``u_quarter0`` stopped the final stage with ``1 macro faults, first u_quarter1 overlaps u_quarter0``, and a copy with the ``VPB`` pin of one port buffer cut failed the supply check with ``1 supply pins are not connected, first input75193/VPB`` (``build/checks/final_bad``). The supply check was run alone there, because the final stage joins every pin that its connection rules name before it checks.
 
@@ -554,6 +554,8 @@ Results
 -------
 
 A run of ``make ci`` from a fresh clone of commit ``d8ed864``, release 2.0, with an empty build folder and an empty ``HOME``, took 42 minutes with 4 threads, beside the clean ``make signoff`` of the same commit, which took 8 threads of the 15 cores (``runs/signoff_clean.rst``, Release 2.0). All 35 steps passed. The longest were ``quarter-signoff`` (882 s), ``tsp-function`` (652 s) and ``tsp-power`` (276 s).
+
+With 8 threads, from a fresh clone of commit ``e998979`` (release 2.0's sources with CI's new default), all 35 steps passed in 32 minutes, beside another CI run with 4 threads that took 47 minutes. The longest steps were ``quarter-signoff`` (509 s), ``tsp-function`` (476 s) and ``tsp-power`` (308 s).
 
 The table below is that of release 1.0.
 
