@@ -366,3 +366,53 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 212,116, 468,426, 212,116 (sign-off's count)
      - ``signoff_clean.rst``, Release 2.0; ``power_gating.rst``
+   * - Release 2.0, function checks and mutants on the first gated RTL (ddd6fcb)
+     - top
+     - sign-off's lock, design, bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_gating.rst``, Sign-off runs of the working build (survivors 11 and 103)
+   * - Release 2.0, ``decode_step`` miter with ``scan_en`` free
+     - ``tsp_config``
+     - miter proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_gating.rst``, Sign-off runs of the working build (failed: a shift-mode difference)
+   * - Release 2.0, whole sign-off of the top with a copied partition run, layout run 5
+     - top
+     - whole sign-off
+     - +0.582
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 468,426
+     - ``power_gating.rst``, Sign-off runs of the working build (failed: ``lvs``, ``levels``, ``record``; partitions left out of power)
+   * - Release 2.0, ``signoff run --release`` on the clean build of d8ed864
+     - top
+     - release bars
+     - +0.582
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 468,426 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.0
+   * - Release 2.0, CI from fresh clones of d8ed864 (4 threads) and e998979 (8 threads)
+     - both levels
+     - CI's 35 steps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/checks.rst``, Results (42 and 32 minutes, all passed)

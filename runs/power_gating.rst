@@ -608,3 +608,33 @@ The top was laid out anew from the gated RTL by the top's flow (``make flow-tsp`
    * - 5, as 3 with the hit store's valid masks back in the readout's fence
      - the fence pattern still named ``valid_mask``, the masks' release 1.0 name, so run 3 placed the 448 mask flops outside the corridor
      - no overflow after repair, setup +0.565 ns at global route; routed, setup +0.478 ns and hold +0.246 ns at ``ss_100C_1v60`` and +0.079 ns at ``ff_n40C_1v95``, no limit, router or antenna violation
+
+Sign-off runs of the working build
+----------------------------------
+
+Each run below was made on the working build before the clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - What it decided
+   * - ``signoff run signoff/tsp.toml --only lock,design,bench,coverage,mutants`` on the first gated RTL (``ddd6fcb``)
+     - passed; mutants 29 of 30 and 19 of 20, survivors 11 (bit 27 of layer 7's counter) and 103 (``decode_step``)
+     - the two survivors are those of release 1.1, so the wrap bench (``make wrap-sim-survivor``) and the miter stay as their answers
+   * - ``make miter-mutant-decode-step`` with the clock gates modelled and ``scan_en`` free
+     - failed, difference in frame 15
+     - the difference is in shift mode, where the access gate opens in every cycle; the miter holds ``scan_en`` at 0, and then passed in 62 s
+   * - ``signoff run signoff/tsp.toml --only power`` on layout run 2
+     - passed, 156.947 mW
+     - the plan meets the target with 21 mW to spare, before closure
+   * - ``signoff run signoff/tsp.toml`` on layout run 5, with a copy of an earlier build's partition run beside it
+     - failed: ``lvs``, ``levels`` and ``record``; ``power_mw`` 111.68
+     - the sign-off counts a partition's power only from a passing run on the same GDS, so it left the four partitions out; CI therefore runs the partition's whole sign-off before the top's power check, and ``scripts/power_target.py`` fails a report whose notes do not show the partitions counted
+   * - the partition's whole sign-off, then ``signoff run signoff/tsp.toml --record``, on layout run 5
+     - ``SIGNOFF PASS tsp_quarter: 29 passed``; ``SIGNOFF PASS tsp: 30 passed``, record not compared
+     - release 2.0's figures in ``runs/signoff.csv``, which the clean run's record check then compared and passed
+   * - ``signoff run signoff/tsp.toml --release`` on the clean run's build of ``d8ed864``
+     - ``SIGNOFF PASS tsp: 31 passed``
+     - release 2.0 is released as signed off (``runs/signoff_clean.rst``, Release 2.0)
