@@ -48,3 +48,13 @@ proc repair_routed_keep_layers {rules_file hold_margin rounds} {
     repair_routed_timing -rounds $rounds -skip_layers -hold_margin $hold_margin -design_args [repair_design_options] \
         -extract_args [list -ext_model_file $rules_file]
 }
+
+# Balance the clock trees again on extracted wires, routing each round again
+proc balance_routed_clocks {rules_file max_skew} {
+    repair_clock_tree -no_timing -max_skew $max_skew -rounds 4 -more_rounds -extract_args [list -ext_model_file $rules_file]
+}
+
+# Make the estimates foretell extraction with the given rules
+proc estimate_like_extraction {rules_file} {
+    set_extraction_rules_file $rules_file
+}
