@@ -55,9 +55,11 @@ proc remove_constant_tree {net} {
 }
 
 # Give every load of every tie cell a tie cell of its own beside the pin
-proc tie_constant_loads {block tie_master} {
+# Tie cells whose names match the skip pattern keep their loads, as the spare islands must.
+proc tie_constant_loads {block tie_master {skip {}}} {
     set ties {}
     foreach inst [$block getInsts] {
+        if {$skip ne "" && [regexp $skip [$inst getName]]} continue
         if {[$inst getMaster] eq $tie_master} {
             lappend ties $inst
         }

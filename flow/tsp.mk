@@ -6,13 +6,13 @@ tsp_NETLIST = $(SYNTH_DIR)/top/tsp.v
 tsp_FUNC_SDC = $(TOP_FUNC_SDC)
 tsp_SHIFT_SDC = $(TOP_SHIFT_SDC)
 tsp_ENV = BUILD_DIR=$(BUILD)
-TSP_LOAD = flow/tsp_load.tcl $(LAYOUT_HOOKS) $(QUARTER_VIEWS)
+TSP_LOAD = flow/tsp_load.tcl flow/tsp_reserve.tcl $(LAYOUT_HOOKS) $(QUARTER_VIEWS)
 TSP_MACRO_LEFS = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                  $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(QUARTER)/views/tsp_quarter.lef
 
 $(eval $(call layout_stage,tsp,floorplan,$(tsp_NETLIST),flow/tsp_floorplan.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC)))
 $(eval $(call layout_stage,tsp,pdn,$(TSP)/floorplan/floorplan.odb,flow/tsp_pdn.tcl,$(TSP_LOAD)))
-$(eval $(call layout_stage,tsp,place,$(TSP)/pdn/pdn.odb,flow/tsp_place.tcl,$(TSP_LOAD) flow/scan.tcl flow/ties.tcl $(TOP_FUNC_SDC)))
+$(eval $(call layout_stage,tsp,place,$(TSP)/pdn/pdn.odb,flow/tsp_place.tcl,$(TSP_LOAD) flow/scan.tcl flow/ties.tcl flow/spares.tcl flow/spare_plan.txt $(TOP_FUNC_SDC)))
 $(eval $(call layout_stage,tsp,htree,$(TSP)/place/place.odb,flow/tsp_htree.tcl,$(TSP_LOAD) flow/tsp_clock_report.tcl))
 
 # Global route of the placed top
@@ -60,10 +60,15 @@ $(TSP)/tsp_congestion.png: $(TSP)/place/place.odb $(TSP)/congestion/congestion.r
 
 # Picture of the routed top
 $(TSP)/tsp_routed.png: $(TSP_FINAL).def flow/tsp_picture.tcl
-	env $(tsp_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TSP_FINAL).def PICTURE=$@ \
+	env $(tsp_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TSP_FINAL).def PICTURE=$@ PICTURE_HIGHLIGHT='spare_*' \
 	    openroad -exit -no_init flow/tsp_picture.tcl > $(TSP)/picture_routed.log 2>&1
 
-picture-tsp: $(TSP)/tsp_placed.png $(TSP)/tsp_congestion.png $(TSP)/tsp_routed.png
+# Picture of the routed top's cells with the spare islands marked, without the signal wires
+$(TSP)/tsp_spares.png: $(TSP_FINAL).def flow/tsp_picture.tcl
+	env $(tsp_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TSP_FINAL).def PICTURE=$@ PICTURE_HIGHLIGHT='spare_*' \
+	    PICTURE_SIGNALS=0 openroad -exit -no_init flow/tsp_picture.tcl > $(TSP)/picture_spares.log 2>&1
+
+picture-tsp: $(TSP)/tsp_placed.png $(TSP)/tsp_congestion.png $(TSP)/tsp_routed.png $(TSP)/tsp_spares.png
 
 # Floorplan and scan targets of the placed top
 check-tsp: $(TSP)/place/place.odb
@@ -87,7 +92,7 @@ $(eval $(call layout_stage,tsp,cts,$(TSP)/htree/htree.odb,flow/tsp_cts.tcl,$(TSP
 $(eval $(call layout_stage,tsp,groute,$(TSP)/cts/cts.odb,flow/tsp_groute.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
 $(eval $(call layout_stage,tsp,route,$(TSP)/groute/groute.odb,flow/tsp_route.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
 tsp_ENV += RC_RULES_DIR=$(RC_RULES_DIR)
-$(eval $(call layout_stage,tsp,eco,$(TSP)/route/route.odb,flow/tsp_eco.tcl,$(TSP_LOAD) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
+$(eval $(call layout_stage,tsp,eco,$(TSP)/route/route.odb,flow/tsp_eco.tcl,$(TSP_LOAD) flow/tsp_eco_list.txt $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)))
 
 # Final database of the top, with fillers, as sign-off reads it
 

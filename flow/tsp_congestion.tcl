@@ -8,6 +8,10 @@ file mkdir $results_dir
 read_stage place
 set_routing_layers -clock met3-$top_max_layer
 
+# Keep the reserved tracks, as routing will
+source $flow_dir/tsp_reserve.tcl
+reserve_routing [ord::get_db_block]
+
 # Route globally with the reserve that routing will keep
 set_global_routing_layer_adjustment met1-$top_max_layer $top_route_adjustment
 global_route {*}[global_route_options] -congestion_report_file $results_dir/congestion.rpt -allow_congestion -verbose

@@ -15,6 +15,16 @@ write_spef $results_dir/routed.spef
 read_spef $results_dir/routed.spef
 report_scenes routed $results_dir/routed.slack
 
+# Balance the clock trees again on the routed wires
+# The tree stage balanced them on estimates, which miss the detours and coupling that the
+# routed clock nets meet in the crowded column gap and channels.
+set routed_max_skew 0.25
+balance_routed_clocks $slow_rules $routed_max_skew
+extract_parasitics -ext_model_file $slow_rules
+write_spef $results_dir/balanced.spef
+read_spef $results_dir/balanced.spef
+report_scenes balanced $results_dir/balanced.slack
+
 # Repair the last setup misses, routing each round again
 # Setup is aimed 20 ps past the limit, which the extraction of sign-off can take back.
 set eco_setup_margin 0.02
@@ -25,17 +35,67 @@ repair_routed_setup $eco_setup_margin $slow_rules
 # The timer gives a net under case analysis no slew, as the scan enable's tree, but sign-off holds
 # it to the limits, so the ports are freed for one more round. The scan enable also feeds the
 # top's clock gates, and a round without margin left two of its pins 10 ps over the limit.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [all_inputs]
-}
+# Only scan_en is freed, in the functional mode, where it is the one port held still, so that the
+# round is judged on the mode's real paths and not undone for slack of paths that never run.
+set_mode func
+unset_case_analysis [get_ports scan_en]
+repair_routed_limits $slow_rules {-slew_margin 10}
+repair_routed_limits $slow_rules {-slew_margin 10}
 repair_routed_limits $slow_rules {-slew_margin 10}
 read_mode_constraints
 extract_parasitics -ext_model_file $slow_rules
 write_spef $results_dir/eco.spef
 read_spef $results_dir/eco.spef
 report_scenes eco $results_dir/eco.slack
-file delete $results_dir/routed.spef $results_dir/eco.spef
+file delete $results_dir/routed.spef $results_dir/balanced.spef $results_dir/eco.spef
+
+# Make the last fixes of the list, and route them
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set fixes 0
+set list_file [open $flow_dir/tsp_eco_list.txt]
+set lines [split [read $list_file] "\n"]
+close $list_file
+global_route -start_incremental
+foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set kind [lindex $line 0]
+    set iterm [$block findITerm [lindex [split [lindex $line 1] ,] 0]]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin [lindex $line 1] for the fix '$line'"
+    }
+    switch $kind {
+        diode {
+            lassign [$iterm getAvgXY] found x y
+            for {set index 0} {$index < [lindex $line 2]} {incr index} {
+                set diode [odb::dbInst_create $block $diode_master eco_diode_[incr fixes]]
+                [$diode findITerm DIODE] connect [$iterm getNet]
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+            }
+        }
+        buffer {
+            lassign [lrange $line 2 4] cell x y
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [split [lindex $line 1] ,]] -location [list $x $y] \
+                -buffer_name eco_buffer -net_name eco_buffer
+            incr fixes
+        }
+        resize {
+            set inst [$iterm getInst]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster [lindex $line 2]]
+            incr fixes
+        }
+        default {
+            error "eco: cannot read the fix '$line'"
+        }
+    }
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -droute_end_iter 64
+puts "eco: $fixes cells added or changed by the list of last fixes"
 
 # Check the routes and save the stage
 file delete $results_dir/route_drc.rpt

@@ -33,6 +33,10 @@ check_routed_wiring
 set antennas [check_antennas -report_file $results_dir/antenna.rpt]
 puts "final: $antennas antenna violations"
 
+# Give the reserved tracks back
+source $flow_dir/tsp_reserve.tcl
+release_routing $block
+
 # Save the final database
 # The DEF is written before any extraction, which drops the router's patches.
 write_db $results_dir/tsp.odb

@@ -10,6 +10,10 @@ read_scenes cts
 # Keep tie cells off their neighbours
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Keep the reserved tracks from the router
+source $flow_dir/tsp_reserve.tcl
+reserve_routing [ord::get_db_block]
+
 # Route globally on met1 to met5, on the tracks
 # A few edges by the west strip and the column gap can stay over after the first route. The route
 # is accepted, and the rerouting after repair, which routes round the congestion again, must end clean.

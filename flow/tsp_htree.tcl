@@ -6,6 +6,12 @@ file mkdir $results_dir
 
 read_stage place
 
+# Estimate the wires as extraction will see them
+# The tree is balanced on these estimates, and the plain wire values miss the coupling in the
+# crowded corridor and channels.
+source $env(LAYOUT_HOOKS)
+estimate_like_extraction $env(RC_RULES_DIR)/rules.openrcx.sky130A.[dict get $rc_rules ss_100C_1v60].calibre
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -174,8 +180,10 @@ foreach inst $trunk_cells {
 # Build the gated trees, then the top's tree below its own root
 # The top's tree then takes each gate's own delay and tree as the gate's insertion delay, so it
 # balances the gated sinks against the registers without a gate.
-clock_tree_synthesis -clk_nets $gated_nets
-clock_tree_synthesis -clk_nets [list [$top_net getName]] -root_buf $trunk_buffer
+# Both take the clock buffers alone, since the weakest cells that the builder would pick turn a
+# routed wire's extra load into a large delay.
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets [list [$top_net getName]] -root_buf $trunk_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -241,6 +249,13 @@ proc report_gates {label} {
 }
 
 report_gates built
+
+# Keep the spare flops from repair and sizing from here on
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Delay the top's tree to the partitions' register latency
 # Paths between the levels would otherwise lose the difference on setup one way and on hold the other.

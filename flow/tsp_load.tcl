@@ -182,12 +182,14 @@ proc new_cells {names} {
 
 # Repair slew and load on nets that case analysis holds still
 # The timer gives such nets, as the scan enable tree, no slew at all, but sign-off holds them to the limits.
+# A margin is kept, since the ECO stage's round for these nets times them with the scan enable free
+# and may undo itself for the slack that this costs.
 proc repair_held_nets {} {
     foreach mode {func shift} {
         set_mode $mode
         unset_case_analysis [all_inputs]
     }
-    repair_design {*}[repair_design_options]
+    repair_design {*}[repair_design_options] -slew_margin 20
     read_mode_constraints
 }
 

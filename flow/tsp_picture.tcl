@@ -16,6 +16,10 @@ if {$marker_file ne "" && [file size $marker_file] == 0} {
     puts "Picture: [$markers getMarkerCount] congestion markers"
 }
 
+# Mark the instances whose names match a pattern, when one is given, and hide the signal wires on request
+set highlight [setting PICTURE_HIGHLIGHT ""]
+set show_signals [setting PICTURE_SIGNALS 1]
+
 # Hide supplies, taps and tracks, so the placed logic shows
 # The display controls work only inside a GUI session, which gui::show opens and closes here.
 proc draw_layout {} {
@@ -23,8 +27,15 @@ proc draw_layout {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Tracks/*" visible false
+    if {!$::show_signals} {
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Nets/Clock" visible false
+    }
     if {$::markers ne "NULL"} {
         gui::select_marker_category $::markers
+    }
+    if {$::highlight ne ""} {
+        select -type Inst -name $::highlight -highlight 0
     }
     gui::fit
     save_image -width [setting PICTURE_WIDTH 2000] $::image_file

@@ -187,6 +187,31 @@ foreach name [dict keys $members] {
 }
 puts "Placement: [dict size $members] cells of the readout fenced into the corridor"
 
+# Fence the vote registers west of the block, pairs 0 and 1 near the south copy and pairs 2 and 3 near the north copy
+# Left free, the registers of pair 0 settled at the east end of channel A, and their broadcast went
+# round the west stack to the copies and took up to 0.8 ns more than the partitions' budget for it.
+set vote_x1 [expr {$copy_x1 - round(80 * $dbu)}]
+set vote_south_top [expr {round(1500 * $dbu)}]
+set vote_north_bottom [expr {round(1800 * $dbu)}]
+set vote_fences [list \
+    [fence votes_south [list [list $vote_x1 [expr {$stack_top + $gap}] $copy_x2 $vote_south_top]]] \
+    [fence votes_north [list [list $vote_x1 $vote_north_bottom $copy_x2 [expr {$block_y2 - $gap}]]]]]
+set vote_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^g_pair\\?\[(\d)\\?\]\.u_vote\.} [$inst getName] -> pair] && [[$inst getMaster] isSequential]} {
+        [lindex $vote_fences [expr {$pair / 2}]] addInst $inst
+        incr vote_count
+    }
+}
+puts "Placement: $vote_count vote registers fenced west of the block"
+
+# Keep the reserved strip of the column gap free of cells, and place the spare islands
+# Spare flops must be in place before the stitch, and every spare fixed before the placer runs.
+source $flow_dir/tsp_reserve.tcl
+reserve_placement $block
+source $flow_dir/spares.tcl
+create_spares $block $flow_dir/spare_plan.txt [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+
 # Spread the cells once for the chain order
 global_placement -density $top_place_density
 
@@ -204,6 +229,9 @@ scan_stitch [list clk $clk_chains reg_clk {55}] $top_chain_limit $results_dir/ch
 global_placement -timing_driven -routability_driven -density $top_place_density -skip_initial_place \
     -keep_resize_below_overflow 0
 
+# Clear the stretch of the gap above the reserved strip
+clear_above_strip $block
+
 # Release the fences
 # They have shaped the global placement, and repair buffers may now go where their nets run.
 foreach region [$block getRegions] {
@@ -218,9 +246,10 @@ buffer_ports -buffer_cell $port_buffer
 # Synthesis drives the constant pins of the partitions and SRAMs (quarter_id, unused vote and
 # shift-table bits) from a few tie cells through buffers across the die. The timer gives a
 # constant no slew, so no repair sees those wires, but sign-off does. Each load gets a tie cell
-# of its own, and the buffers and ties that then drive nothing are removed.
+# of its own, and the buffers and ties that then drive nothing are removed. The spare islands
+# keep their own tie cells, since the step would remove their buffers and inverters.
 source $flow_dir/ties.tcl
-tie_constant_loads $block [[ord::get_db] findMaster $tie_cell]
+tie_constant_loads $block [[ord::get_db] findMaster $tie_cell] {^spare_}
 
 # Repair slew and load, with the tree of the scan enable
 estimate_parasitics -placement

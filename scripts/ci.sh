@@ -118,6 +118,10 @@ step layout-digest make layout-digest layout-digest-bad
 # Port budgets of release 1.2 in the partition's own sign-off, which fails on release 1.0's constraints
 step budgets-sdc signoff_only signoff/tsp_quarter_budgets.toml sdc "$log_dir/budgets_sdc" budgets-sdc
 
+# Spare islands and free tracks of the routed top, with their failures on bad copies
+step spares make spares-check spares-check-bad
+step tracks make tracks-check tracks-check-bad
+
 # Flat timing and targets across both levels
 step --pending flat_timing flat-timing make flat-timing THREADS="$threads"
 step quarter-port-slack make flat-timing-quarter THREADS="$threads"

@@ -280,6 +280,8 @@ def classify(name, cell, tree, partitions, adders):
         return ('SRAMs, Liberty', name)
     if cell in partitions:
         return ('Partitions, in instances.tsv', name)
+    if name.startswith('spare_'):
+        return ('Spare islands', 'spare flops' if FLOP.search(cell) else 'spare gates and tie cells')
     if name in tree or CLOCK_GATE.search(cell):
         for label, pattern in CLOCK_GROUPS:
             if pattern.search(name):
@@ -406,7 +408,7 @@ def main():
             f'the SRAM rows are Liberty power only and the partition rows are 0')
         order = ['SRAMs, Liberty', 'SRAMs, power.macro_mw', 'Partitions, in instances.tsv', 'Partitions, own run',
                  'Clock tree', 'Hold cells (dlygate*, dlymetal*, hold*)', 'Repeaters and buffers at the top level',
-                 'Modules', 'Rest']
+                 'Modules', 'Spare islands', 'Rest']
         totals = collections.defaultdict(float)
         for (group, label), (count, value) in parts.items():
             totals[group] += value

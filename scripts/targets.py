@@ -17,6 +17,9 @@ ASPECT_RANGE = (1.0, 1.25)
 CHAIN_LIMIT = 450
 INSERTION_LIMIT_NS = 7.0
 SKEW_LIMIT_NS = 0.8
+# Project goal at the slow corner, reported beside the limit (README, Release 2.1)
+SKEW_GOAL_NS = 0.4
+SKEW_GOAL_CORNER = "ss_100C_1v60"
 TAP_SPREAD_NS = 0.150
 IR_LIMIT_PCT = 3.0
 # The top's solve loads each partition copy with at least the partition's measured power,
@@ -287,6 +290,10 @@ def clock_figures(summaries):
         judge(f"skew_{label}", skew <= SKEW_LIMIT_NS,
               f"{skew:.3f} ns over {figures['clock_flops']} flops against at most {SKEW_LIMIT_NS}"
               f" ({figures['clock_skew_derated']} ns with both derates)")
+        if label.endswith(SKEW_GOAL_CORNER):
+            judge(f"skew_goal_{label}", None,
+                  f"{skew:.3f} ns against the project's goal of {SKEW_GOAL_NS} ns, "
+                  f"{'met' if skew <= SKEW_GOAL_NS else 'missed'}")
         spread = max(float(figures["tap_spread_late"]), float(figures["tap_spread_early"]))
         judge(f"tap_spread_{label}", spread <= TAP_SPREAD_NS,
               f"{1000 * spread:.1f} ps between the four taps against at most {1000 * TAP_SPREAD_NS:.0f}")
