@@ -4,19 +4,19 @@ tsp,bench_header_latency,20
 tsp,bench_record_latency,46
 tsp,bench_traffic_end_ns,163607
 tsp,bench_traffic_start_ns,63815
-tsp,cell_area_um2,468426
+tsp,cell_area_um2,476000
 tsp,core_area_um2,5.75726e+06
 tsp,die_area_um2,5.8564e+06
 tsp,excepted_endpoints,448
 tsp,exceptions,15
-tsp,hold_slack_ns,0.076802
+tsp,hold_slack_ns,0.063118
 tsp,max_delays_ns,8.91
 tsp,period_ns,8.91
-tsp,power_mw,156.788
-tsp,setup_slack_ns,0.582171
+tsp,power_mw,157.374
+tsp,setup_slack_ns,0.444618
 tsp,synth_cells,24540
-tsp,timed_endpoints,29828
-tsp,wire_length_um,3.87643e+06
+tsp,timed_endpoints,29940
+tsp,wire_length_um,3.97896e+06
 tsp_counters,bench_event_interval,28
 tsp_counters,bench_header_latency,20
 tsp_counters,bench_record_latency,46
