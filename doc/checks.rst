@@ -410,6 +410,17 @@ Release 2.0 lays the top out anew in release 1.0's footprint, so the chip keeps 
     pins check: FAIL pin trk_valid is missing from .../renamed.lef
     pins check: FAIL pin trk_valid_renamed in .../renamed.lef is not in the table
 
+Spare islands and free tracks
+-----------------------------
+
+From release 2.1 the top's base holds spare islands and keeps tracks free for later wires (``doc/floorplan.rst``, Spare cells). These checks judge them on the routed top, and ``make signoff`` and CI run them.
+
+``make spares-map`` writes ``build/checks/spares/spare_map.txt`` from the final database (``scripts/spare_map.tcl``): the keep-out, the macros, the count of the top's cells, and for every cell named ``spare_<island>_...`` its type, island, centre, placement status, whether it is kept from repair, whether every input is tied, whether every output is open, and for flops whether the clock and scan enable reach ``clk`` and ``scan_en`` and whether it is on a chain. ``make spares-check`` compares the map with ``flow/spare_plan.txt`` (``scripts/spare_check.py``). It fails when an island's count of any type, its tie cell included, differs from the plan, when a spare stands more than 40 um from its island's place or over the keep-out or a macro, when it is not fixed, when a gate is not kept, has an input that is not tied or drives a load, when a flop is not clocked from ``clk``, enabled from ``scan_en`` or on a chain, when the top has more than 70 spare flops or spares outside 1.5% to 2.5% of its cells, when the response islands hold fewer than 10 flops or 10 strong buffers, or when a channel island holds fewer than 4 strong buffers. An unreadable plan or map stops it with exit 2.
+
+``make spares-check-bad`` runs the tie step over a copy of the final database without sparing the islands (``tests/cases/spares_tie_step.tcl``), maps the copy and passes only when the check fails on a missing inverter or buffer. On release 2.1's working build the step removed every spare buffer, inverter and tie cell and the check failed with 678 differences from the plan.
+
+``make tracks-check`` counts the free tracks on the path from channels A and B through the column gap to ``u_config``'s response register on the final database (``scripts/free_tracks.tcl``). A track of met2, met3 or met4 that runs in a window's wire direction is free when no wire, via, special wire, cell pin or obstruction on its layer comes nearer its centre line than half the wire width plus the spacing that the shape's width asks, over the whole window. The windows are the two channel mouths (met3), the channels along their length (met3), and the gap between each channel and the response register in pieces of at most 50 um (met2 and met4). The figure is the smallest window, and the check fails under 16 or when the register, a track grid or the database cannot be found. ``make tracks-check-bad`` blocks met2 and met4 across the gap below the response register in a copy and passes only when the check fails there. On release 2.0's layout the narrowest window held 2 tracks, at the east end of channel A.
+
 Equivalent mutants
 ------------------
 

@@ -247,3 +247,33 @@ The plan of release 2.0 brings the layer counters into the RTL, gates the clocks
      - high
      - Only the window table, the access data and the road-map load registers of ``u_config`` are gated. The counters, ``status``, ``events``, the read registers, the synchronizers and the handshake stay on the free clock.
      - the locked bench (``test=workload``, ``test=regs``, ``test=counters``), the wrap bench (``make wrap-sim``), and the split by module in ``runs/power_gating.rst``
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan of release 2.1 puts spare cells into the top's base for metal-only fixes and brings the routed skew back down, and release 2.2 then adds a register by a metal-only ECO on release 2.1's routed top. It was reviewed in the same way, against the requirements, the plan, the interface and floorplan documents, the input stage and ``u_config`` RTL, the place, scan and tie scripts and the routing records, before the spares were placed. Finding S4 concerns release 2.2's bench and stands with that release. These items are S1 to S3 of this review, not those of the first review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares created after the first global placement come after the stitch, so no spare flop is on a chain. The timing-driven placement that follows moves every cell that is not fixed, and the tie step follows each tie net through buffers and inverters and removes them. The top then passes every target with its spare buffers and inverters gone, and the loss shows only when a metal-only fix needs one.
+     - high
+     - The place stage creates every island before the first global placement and fixes it (``flow/spares.tcl``): flops with ``CLK`` on ``clk``, ``SCE`` on ``scan_en`` and ``D`` tied, so the stitch takes them into the chains, and gates with their inputs tied and outputs open, kept from repair and sizing. The tie step skips the islands' own tie cells.
+     - ``make spares-check`` on release 2.1's routed top (counts by type and island against ``flow/spare_plan.txt``, places, ties, chains), and ``make spares-check-bad``, where it fails on a copy over which the tie step ran.; both run in ``make signoff`` and CI
+   * - S2
+     - The 15 ``clk`` chains hold 6,675 flops, so the 450-flop limit leaves room for at most 75 spare flops, one or two per island. Release 2.2 needs 8 flops beside the response register, and each long wire must end at a strong buffer for the antenna rule (a 1 mm met3 hop into a nand2_1 input has a ratio of about 6,465, against a limit of 2,609 to 4,026 with a driver's diffusion). With 75 spares every chain is exactly 450, and the stitch, which cuts only between whole synchronizer units, can come out at 451.
+     - high
+     - Two islands around the response register hold 6 flops, 3 buf_8 and 3 buf_16 each, every island of channels A and B holds 2 buf_8 and 2 buf_16, and the top has 56 spare flops in all (``doc/floorplan.rst``, Spare cells).
+     - ``make spares-check`` (counts by type and island, at least 10 flops and 10 strong buffers in the response islands, at least 4 strong buffers in each channel island, at most 70 flops) and the chain lengths of ``make targets``
+   * - S3
+     - Nothing holds met5, so a metal-only fix can change the LEF, and "only the touched nets" cannot be checked. With met5 held, release 2.2's eight wires need met2 to met4 tracks where channel A meets the column gap, where release 2.0's layout had 2 free tracks between channel A and the response register.
+     - medium
+     - The top's routing keeps a met3 band along channel A and a met2 strip, clear of cells, up the column gap from channel A to 90 um past the write channel, and gives the tracks back before the final database (``flow/tsp_reserve.tcl``). The met5 part of the finding is release 2.2's sign-off configuration.
+     - ``make tracks-check`` on release 2.1's routed top (at least 16 free tracks in every window of the path), and ``make tracks-check-bad``, where it fails on a copy with the gap blocked.; both run in ``make signoff`` and CI, and release 2.1's top has 21 free tracks at the narrowest window

@@ -257,6 +257,8 @@ Every net that reaches two partitions on the south side and two on the north sid
 
 The readout is fenced into the corridor, without the keep-out, for the global placement. The fence holds the registers of ``u_readout``, ``u_merge``, ``u_record``, the hit buffers' valid masks and the window table (``u_config.table_*``), every logic cell whose register loads all lie in that set, and every logic cell whose inputs come at least half from cells already in the fence. The last rule takes in the register read-back mux of the window table, so only its 20 result bits leave the corridor. Without the fence the window table settled west of the block and the banks spread over the south band and channel A.
 
+From release 2.1 the vote registers are fenced too, for the global placement, into two boxes west of the block: those of pairs 0 and 1 between the west stack and y 1500 um, near the south copy, and those of pairs 2 and 3 from y 1800 um to the block's top, near the north copy. Left free beside the spare islands and the reserved tracks, the registers of pair 0 settled at the east end of channel A, and their broadcast went round the west stack to the copies and took up to 0.8 ns more than the partitions' budget for the vote inputs (``runs/spares_skew.rst``).
+
 The global placement runs timing-driven, but its own repair is not kept. That repair sizes and buffers at a rough placement, and at this die it added 41% of cell area in about 17,000 buffers, none of which could enter a fence. The fences are then released, and ``repair_design`` and ``repair_timing`` run on the legal placement, so their buffers go where their nets run.
 
 The top's flops are swapped for scan flops before the first global placement and stitched by location after it into chains 40 to 54 (``clk``) and chain 55 (``reg_clk``). The signed-off layout has 15 chains of 426 or 427 flops and one of 89 (``build/tsp/place/chains.txt``).
@@ -369,6 +371,40 @@ The drop limit of 3% per rail is shared out between the levels, since a partitio
     drop = I_total x (p / H) x 0.0285 x W / (8 w).
 
 For an estimated 0.59 W (0.33 A a rail), this is 15 mV, or 0.8%, for an even load. The load is not even, since the partitions draw most of the current in one quarter of the die, so the grid keeps about half of the top's share in hand. With the SRAMs at 6 mW each, each partition at its measured 11.3 mW (the busiest copy on the sustained workload, ``runs/power.rst``) and the top's logic at the typical corner with default activity, the grid analysis of the signed-off layout gives 8.13 mV (0.452%) on VDD and 7.95 mV (0.441%) on VSS. An earlier analysis with an assumed 110 mW per partition gave 27.3 mV (1.52%), so the grid has much more in hand than this section's first estimate.
+
+Spare cells
+-----------
+
+From release 2.1 the top's base holds spare islands, so that a later fix can be made in the metal and via layers alone (``runs/spares_skew.rst``). The islands sit where the top's logic is and where register changes, the commonest late fixes, land. None sits in the keep-out or over the partitions, and none in the west strip, the column gap outside the response register's islands or the stack gaps, which are routing channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recipe
+     - Cells
+     - Islands
+   * - logic
+     - 1 sdfxtp_1, 2 nand2_1, 2 nor2_1, 2 inv_2, 1 and2_1, 1 or2_1, 1 mux2_1, 1 xor2_1, 1 a21oi_1, 1 o21ai_1, 1 buf_8, 1 buf_16 (15 cells)
+     - register area 6, write channel 4, west of the block 3, south band 6, corridor 9, hit store 3, north band 3
+   * - channel
+     - as logic, with 2 buf_8 and 2 buf_16 (17 cells)
+     - channel A 5, channel B 5
+   * - response
+     - 6 sdfxtp_1, 4 nand2_1, 4 nor2_1, 4 inv_2, 2 and2_1, 2 or2_1, 4 mux2_1, 1 xor2_1, 2 a21oi_1, 2 o21ai_1, 3 buf_8, 3 buf_16 (37 cells)
+     - 2, in the column gap and west of the block beside ``u_config``'s response register
+
+That gives 754 spare cells, about 2% of the top's cells, in 46 islands, with 56 spare flops. The places and recipes are in ``flow/spare_plan.txt``.
+
+The flops are the design's scan flop. The 15 ``clk`` chains hold 6,675 flops, and the stitch cuts chains only between whole synchronizer units, so 56 spare flops keep every chain under the limit of 450 with room for a unit of three (448 and 449 flops in the layout runs). Twelve of them sit around the response register, where a new register bit is read.
+
+The buffers are sized for a wire of 1 mm on met3, about 0.215 pF, since a metal-only fix cannot add a repeater. At ``ss_100C_1v60`` with a 0.3 ns input slew, a buf_16 drives that load with a 0.346 ns edge and a buf_8 with 0.533 ns, against the slew limit of 0.5 ns, while an sdfxtp_1 reaches the limit at 33 fF. A long wire therefore starts at a buf_16. It must also end at a strong buffer for the antenna rule. A 1 mm met3 wire has about 1,600 um2 of side area (0.8 um thick), which is 6,465 times the gate area of a nand2_1 input (0.2475 um2), while the rule allows 2,609 to 4,026 with a driver's diffusion of 0.0225 to 3.564 um2. Into a buf_8 (0.7425 um2) the ratio is 2,155 and into a buf_16 (1.485 um2) 1,077, both within the rule. Every channel island therefore holds two of each, and the response islands three of each.
+
+The place stage creates every island before the first global placement and fixes it. Each island takes the rows nearest its place within a 30 um span, has its own tie cell with a free site on each side, and ties every input low. Outputs stay open. The flops have ``CLK`` on ``clk`` and ``SCE`` on ``scan_en``, so the stitch takes them into the chains and the tree clocks them with the other free flops. The gates and tie cells are kept from repair and sizing, the tie step skips the islands' tie cells, and the tree stage keeps the spare flops once their tree is built. ``make spares-map`` writes every spare with its type, island, place and connections from the routed database, and ``make spares-check`` compares the counts by type and island with the plan (``doc/checks.rst``).
+
+Tracks for later wires
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register change at the response register takes its set terms from the input stage in channels A and B, about 1 to 1.5 mm away, through the column gap. On release 2.0's routed top the narrowest point of that path had 2 free tracks on met2 to met4, both at the east end of channel A and in the gap between channel A and the response register. The routing therefore keeps a met3 band of 24 um along the middle of channel A and a met2 strip up the gap from channel A to 90 um past the write channel, and gives both back before the final database (``flow/tsp_reserve.tcl``). The band is that wide because the supply's via stacks from the met4 straps to the met1 rails put a met3 pad in every row under a strap, so that only about two met3 tracks a row stay free there, and 13 um left 12 free tracks at channel A's east end. The strip takes the widest stretch between the tap columns beside the road maps, 12.2 um, and a hard placement blockage keeps cells out of it, so its met2 tracks stay clear of cell pins and vias. Beside road map 2 the blockage is put in only after the global placement, so that legalization moves the few cells there and the rest of the placement stays, since a blockage there from the start changed the whole placement and left the routing with detours that broke the slew limit. Channel B, which had 51 free tracks or more in every window, gets no band. ``make tracks-check`` counts the free tracks in every window of the path on the routed database and fails under 16.
 
 Running the stages
 ------------------

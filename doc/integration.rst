@@ -539,6 +539,19 @@ Release 2.0 builds the layer counters of release 1.1 from the RTL and gates the 
 - Clock. The top's 41 clock gates are the library's ``sky130_fd_sc_hd__sdlclkp_2`` with their test enable on ``scan_en``. The tree balances each gated branch against the free flops (``doc/floorplan.rst``, Clock tree). Over all ``clk`` flops of both levels the insertion delay is 5.911 ns at ``ss_100C_1v60`` with a skew of 0.718 ns against the limit of 0.8 ns, and 2.131 ns with 0.238 ns at ``ff_n40C_1v95`` (``make flat-timing``). The partitions' taps arrive within 1 ps of each other.
 - Power. Sign-off's power check gives 156.788 mW for the block on the sustained workload at ``tt_025C_1v80``, against 209.895 mW for release 1.1, with the same workload, window and assumptions as section Power (``runs/power_gating.rst``).
 
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's RTL and lays the top out anew with spare islands in its base, so that a later fix can be made in the metal and via layers alone, and with tracks kept free for the wires of such a fix (``doc/floorplan.rst``, Spare cells). The partition keeps release 1.0's layout. For the chip, it changes the following.
+
+- Footprint and pins stay. The abstract has release 1.0's outline and every pin with its direction, use, layer and rectangles (``make pins-check``). Take the new ``tsp.lef``, whose met5 obstructions follow the new top's own wiring.
+- Views to replace. Replace the GDS, the LEF, the top-level netlist ``tsp.v``, the top-level parasitics ``tsp_<corner>.spef`` and the timing models ``tsp_<corner>.lib`` with those of ``make views-tsp``. The constraints, the register map and the partition's netlist and parasitics are those of release 2.0.
+- Spare cells. The netlist holds 754 spare cells in 46 islands, named ``spare_<island>_<cell>_<n>``, with a tie cell ``spare_<island>_tie`` in each island. Every gate input is tied low and every gate output is open. The 56 spare flops (sdfxtp_1) are clocked by ``clk``, enabled by ``scan_en``, have ``D`` tied low and sit on the scan chains. The spare map (``make spares-map``, ``build/checks/spares/spare_map.txt``) gives each spare's type, island and place. A fix takes the nearest spares of the types that it needs and reconnects them in the metal layers. A long wire must start at a buf_16 and end at a buf_8 or buf_16 input, for the slew limit and the antenna rule. The islands beside ``u_config``'s response register hold 12 flops and 12 strong buffers for register changes.
+- Free tracks. A met3 band along channel A and a met2 strip up the column gap were kept from the router, so that at least 21 met2 to met4 tracks stay free on the path from channels A and B to the response register (``make tracks-check``).
+- Scan. The top holds 6,820 scan flops: 6,731 on its ``clk`` chains 40 to 54 (448 or 449 flops each, the spare flops included) and 89 on chain 55 (``reg_clk``). The chains' contents and order changed, so test patterns must be generated again. The shift simulation passed all 56 chains on the routed netlists (``make scan-top-sim``).
+- Clock. The trees are built from clkbuf_4, clkbuf_8 and clkbuf_16 and balanced again on the routed wires. Over all ``clk`` flops of both levels the skew is 0.566 ns at ``ss_100C_1v60`` and the insertion delay 5.738 ns (``make flat-timing``).
+- Power. The spare flops are clocked in every cycle; their share and the block's figure are in the power record (``runs/power_gating.rst``, Release 2.1).
+
 Not checked
 -----------
 

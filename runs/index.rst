@@ -416,3 +416,63 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - -
      - -
      - ``doc/checks.rst``, Results (42 and 32 minutes, all passed)
+   * - Release 2.1, layout runs e1 to e3, s1, c1 to c3, v1 to v3, w1 to w25 on the working build
+     - top
+     - routed and extracted (some stopped at global route)
+     - -1.887 to +0.452
+     - -
+     - -
+     - 0 to 3
+     - -
+     - -
+     - ``spares_skew.rst``, Layout runs (skew 0.333 to 1.337 ns; w25 taken)
+   * - Release 2.1, whole sign-off of the working build with layout run w4
+     - partition, top, partition at release 1.2's budgets
+     - whole sign-off and project checks
+     - +0.046 (top)
+     - 0
+     - +0.037 (top)
+     - 0
+     - 0
+     - 474,620 (top, sign-off's count)
+     - ``spares_skew.rst`` (failed: ``antenna``, ``electrical``, ``record``; budget check 3 of 28 over, views-check on a timer note)
+   * - Release 2.1, ``signoff run --only ... --record`` on the working build with run w25
+     - top
+     - the checks that give the recorded figures
+     - +0.445
+     - 0
+     - +0.063
+     - 0
+     - -
+     - 476,000
+     - ``signoff.csv``
+   * - Release 2.1, clean ``make signoff`` of 9cb7c1d
+     - partition, top, partition at release 1.2's budgets
+     - whole sign-off, project checks
+     - +0.442, +0.445, +0.247
+     - 0
+     - +0.086, +0.063, +0.086
+     - 0
+     - 0
+     - 212,116, 476,000, 212,116 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.1
+   * - Release 2.1, ``signoff run --release`` on the clean build of 9cb7c1d
+     - top
+     - release bars
+     - +0.445
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 476,000 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.1
+   * - Release 2.1, CI from a fresh clone of 165222a (6 threads)
+     - both levels
+     - CI's 37 steps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff_clean.rst``, Release 2.1 (36 minutes, all passed)

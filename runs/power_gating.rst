@@ -638,3 +638,8 @@ Each run below was made on the working build before the clean run.
    * - ``signoff run signoff/tsp.toml --release`` on the clean run's build of ``d8ed864``
      - ``SIGNOFF PASS tsp: 31 passed``
      - release 2.0 is released as signed off (``runs/signoff_clean.rst``, Release 2.0)
+
+Release 2.1 with spare islands
+------------------------------
+
+The clean run of release 2.1 (``runs/signoff_clean.rst``, Release 2.1) gives 157.370 mW on the same workload, window and corner, against 156.788 mW for release 2.0 and the target of 178.4 mW. ``scripts/power_split.py`` puts the 754 spare cells in a part of their own: the 56 spare flops draw 0.251 mW, all of it on their clock pins, since their data is tied, and the gates and tie cells draw nothing that the report resolves (``runs/excerpts/power_release_2_1.txt``). The clock tree draws 12.610 mW against 12.269 mW, with the spare flops on its leaves and its cells from clkbuf_4 to clkbuf_16. The rest of the change lies in the repeaters of the new layout.

@@ -220,3 +220,57 @@ The two survivors of the draw are survivor 11, bit 27 of layer 7's count held at
 ``signoff run signoff/tsp.toml --release`` was then run on the clean run's build, in the same clone, with 8 threads: ``SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults``, exit 0, with the figures of the run above. The partition's layout is release 1.0's, whose own release run passed at ``7018c3b``, so it was not run again with ``--release``.
 
 CI was run from another fresh clone of the same commit with an empty ``HOME``, beside this run: 35 steps passed in 42 minutes.
+
+Release 2.1
+-----------
+
+This is the run behind release 2.1. It was made from a fresh clone of commit ``9cb7c1d``, with ``build`` an empty link to a folder under ``/var/cache``, by one command::
+
+    make signoff THREADS=8
+
+It started at 15:10 UTC on 2026-12-25 and finished at 15:56 UTC, after 45 minutes, with exit 0. CI ran beside it from another fresh clone. It rebuilt both levels from the RTL to GDS with the partition's views and the top's hand-off views, ran the whole sign-off of ``tsp_quarter``, ``tsp`` and ``tsp_quarter_budgets`` without ``--record``, so that the record check compared each with ``runs/signoff.csv`` (recorded from the working build of the same layout, ``runs/spares_skew.rst``), and then every project check. The excerpts in ``runs/excerpts/signoff_release_2_1.txt``, ``power_release_2_1.txt``, ``clock_gates_release_2_1.txt`` and ``spares_release_2_1.txt`` were written by ``scripts/release_excerpts.sh``.
+
+::
+
+    SIGNOFF PASS tsp_quarter: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tsp: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS tsp_quarter_budgets: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    signoff: 45 minutes, exit 0
+
+The clone had no locked limits beside it, so the ``lock`` check of each level found nothing to compare and was not applicable. The clone was then moved beside the locked limits, and ``signoff run --only lock`` passed on all three configurations (3, 3 and 2 items). All 27 project checks passed, the spare map check, the free-track count and their failures on bad copies among them. The top's DEF equals that of the working build (``runs/spares_skew.rst``, run w25), and the partition's DEF and GDS equal release 1.0's (``make layout-digest``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsp``, release 2.1
+   * - Setup and hold slack, both modes, three corners (ns)
+     - +0.445, +0.063
+   * - Flat setup and hold slack across both levels (ns)
+     - +0.380, +0.073
+   * - Insertion delay and skew over 19,311 ``clk`` flops, ``ss_100C_1v60`` (ns)
+     - 5.738, 0.566 (goal 0.4, missed)
+   * - Standard-cell area, sign-off's count (um2)
+     - 476,000
+   * - Power on the sustained workload (mW)
+     - 157.370
+   * - Static drop, sign-off's own, VDD (%)
+     - 0.262
+   * - Coverage of lines and branches
+     - 99.7%, 98.8%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+   * - Port groups within release 1.2's budgets
+     - 28 of 28, least max margin 0.340 ns
+   * - Outline and pins against release 1.0's abstract
+     - equal, 529 pins
+   * - Spare cells
+     - 754 in 46 islands, matching ``flow/spare_plan.txt``
+   * - Free tracks at the narrowest window of the path to the response register
+     - 21
+
+The two survivors of the draw are those of release 2.0 (survivors 11 and 103), caught by the wrap bench and proved equivalent by the miter as there.
+
+``signoff run signoff/tsp.toml --release`` was then run on the clean run's build, in the moved clone beside the locked limits, with 8 threads: ``SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults``, exit 0, with the figures of the run above. The partition's layout is release 1.0's, whose own release run passed at ``7018c3b``, so it was not run again with ``--release``.
+
+CI was run from another fresh clone of commit ``165222a``, whose flow and checks equal those of ``9cb7c1d``, with an empty ``HOME``, beside this run: 37 steps passed in 36 minutes with 6 threads.
