@@ -308,5 +308,6 @@ include scripts/mutants.mk
 include scripts/gating.mk
 include scripts/spares.mk
 include scripts/tracks.mk
+include scripts/parity.mk
 
 all: $(FLOW_TARGETS)

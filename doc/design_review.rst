@@ -251,7 +251,7 @@ The plan of release 2.0 brings the layer counters into the RTL, gates the clocks
 Review of the release 2.1 plan
 ------------------------------
 
-The plan of release 2.1 puts spare cells into the top's base for metal-only fixes and brings the routed skew back down, and release 2.2 then adds a register by a metal-only ECO on release 2.1's routed top. It was reviewed in the same way, against the requirements, the plan, the interface and floorplan documents, the input stage and ``u_config`` RTL, the place, scan and tie scripts and the routing records, before the spares were placed. Finding S4 concerns release 2.2's bench and stands with that release. These items are S1 to S3 of this review, not those of the first review above.
+The plan of release 2.1 puts spare cells into the top's base for metal-only fixes and brings the routed skew back down, and release 2.2 then adds a register by a metal-only ECO on release 2.1's routed top. It was reviewed in the same way, against the requirements, the plan, the interface and floorplan documents, the input stage and ``u_config`` RTL, the place, scan and tie scripts and the routing records, before the spares were placed. Finding S4 concerns release 2.2's bench. These items are S1 to S3 of this review, not those of the first review above.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,8 @@ The plan of release 2.1 puts spare cells into the top's base for metal-only fixe
      - medium
      - The top's routing keeps a met3 band along channel A and a met2 strip, clear of cells, up the column gap from channel A to 90 um past the write channel, and gives the tracks back before the final database (``flow/tsp_reserve.tcl``). The met5 part of the finding is release 2.2's sign-off configuration.
      - ``make tracks-check`` on release 2.1's routed top (at least 16 free tracks in every window of the path), and ``make tracks-check-bad``, where it fails on a copy with the gap blocked.; both run in ``make signoff`` and CI, and release 2.1's top has 21 free tracks at the narrowest window
+   * - S4
+     - A clear acts in the ``clk`` cycle in which the write reaches the ``clk`` side, which the ports cannot see and which moves with the phase of the two clocks. A clear-wins design that meets a misplaced stub in that cycle reads 0, exactly as the set-wins design does for a stub one cycle earlier, so a test of "set and clear in one cycle" written from the interface document cannot fail.
+     - low
+     - The rule of ``PARITY_ERRORS`` (release 2.2) is stated at the ports: a misplaced stub presented before the clearing write's ``reg_req`` rises is cleared, one presented after its ``reg_ack`` rises leaves its bit set, and in between the order is free (``doc/interface.rst``, Accesses that meet the pipeline). "Set wins" stays in the specification as the design's choice.
+     - the patched bench's ``test=parity`` (``make parity-sim``), which presents misplaced stubs in every cycle from 4 before to 46 after the clearing write's ``reg_req`` and checks both bounds, and which fails on release 2.1's RTL (``make parity-sim-bad``)

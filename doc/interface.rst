@@ -133,7 +133,7 @@ After ``rst_n`` the block is idle and ignores all stub inputs until ``stub_strob
    * - ``stub_strobe`` low in slot 0 of a running event
      - The event starts anyway, and its header has the flag ``strobe_missing``. ``STATUS.strobe_missing`` is set.
    * - ``stub_valid[L]`` in a slot whose parity is not L mod 2
-     - The stub is dropped (no vote, not stored, not counted), and the event header has the flag ``parity_error``. ``STATUS.parity_error`` is set.
+     - The stub is dropped (no vote, not stored, not counted), and the event header has the flag ``parity_error``. ``STATUS.parity_error`` is set, and so is bit L of ``PARITY_ERRORS`` (release 2.2).
    * - Stubs or strobe while the ``clk`` domain is in reset, or idle before the first strobe
      - Ignored. No flag is set.
 
@@ -356,12 +356,20 @@ Register map
      - ``LAYER_STUBS``
      - read
      - number of stubs of layer ``addr[2:0]`` that the block accepted since ``rst_n``, 32 bits, wraps
+   * - 0xF28
+     - ``PARITY_ERRORS``
+     - read, write 1 to clear
+     - sticky flags: bit L (0 to 7) for a stub of layer L in a slot of the wrong parity, 0 at ``[31:8]`` (release 2.2)
 
 A shift written outside -2 to +2 is stored as the nearest of -2 and +2 and reads back so. Bits that a table does not hold read 0 and are ignored on write. A write to ``ID``, ``EVENTS`` or ``LAYER_STUBS`` is ignored without error. Every other address is unmapped. The tables (``ROAD_MAP``, ``SHIFT``, ``WINDOW``) have no reset value and keep their contents through both resets. ``STATUS`` and ``EVENTS`` are cleared by ``rst_n``.
 
 ``LAYER_STUBS`` exists from release 1.1 on. Release 1.0 answered 0xF20 to 0xF27 with ``reg_error``, as unmapped addresses. Every other address and every port behaves as in release 1.0, cycle for cycle, except that the scan chains are longer (section Scan).
 
 A stub is counted when its valid bit is set in a slot of its layer's parity while an event runs. These are exactly the stubs that the event header counts and that the block stores for the stub words. A stub in a slot of the wrong parity, or one that comes while the block waits for its first strobe, is not counted. The counters are cleared by ``rst_n`` and keep their values through ``reg_rst_n``.
+
+``PARITY_ERRORS`` exists from release 2.2 on. Earlier releases answered 0xF28 with ``reg_error``, as an unmapped address. Every other address and every port behaves as in release 2.1, cycle for cycle.
+
+Bit L of ``PARITY_ERRORS`` is set when ``stub_valid[L]`` is set in a slot whose parity is not L mod 2 while an event runs. This is exactly the condition under which the stub sets ``STATUS.parity_error`` and the flag ``parity_error`` of its event header, so a stub that comes while the block waits for its first strobe sets no bit. A write clears the bits in which its data holds a 1 and leaves the others. The bits are cleared by ``rst_n`` and keep their values through ``reg_rst_n``, as ``STATUS`` does.
 
 Accesses that meet the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +393,10 @@ Accesses that meet the pipeline
      - The value from before or after the change.
    * - Read of ``LAYER_STUBS`` while stubs of its layer arrive
      - Every stub presented at the pins before ``reg_req`` of the read rises is included, and no stub presented after ``reg_ack`` rises is included. The order is free for the stubs in between.
+   * - Write 1 to a ``PARITY_ERRORS`` bit while stubs of its layer arrive in slots of the wrong parity
+     - A stub presented at the pins before ``reg_req`` of the write rises is cleared. A stub presented after ``reg_ack`` rises leaves the bit set. The order is free for the stubs in between.
+   * - Read of ``PARITY_ERRORS`` while stubs arrive in slots of the wrong parity
+     - Every such stub presented at the pins before ``reg_req`` of the read rises is included, and none presented after ``reg_ack`` rises, as for ``LAYER_STUBS``. The order is free for the stubs in between.
 
 Resets
 ------
@@ -399,13 +411,13 @@ Cycles after a release are counted in the clock of that reset. Cycle 0 is the cy
    * - Event
      - Effect
    * - ``rst_n`` low
-     - Within 3 ``clk`` cycles ``trk_valid`` is low, and it stays low until the first record of an event that starts after the reset. Events in progress are lost. ``STATUS``, ``EVENTS`` and ``LAYER_STUBS`` are cleared, the event number restarts at 0, and the block waits for the next ``stub_strobe``. The tables keep their contents.
+     - Within 3 ``clk`` cycles ``trk_valid`` is low, and it stays low until the first record of an event that starts after the reset. Events in progress are lost. ``STATUS``, ``EVENTS``, ``LAYER_STUBS`` and ``PARITY_ERRORS`` are cleared, the event number restarts at 0, and the block waits for the next ``stub_strobe``. The tables keep their contents.
    * - ``rst_n`` low during a register access
      - The access ends either normally, with correct read data, or with ``reg_ack`` and ``reg_error`` high. An access that starts while the ``clk`` domain is in reset ends with ``reg_error`` high. A write that ends with an error may or may not have taken effect.
    * - ``rst_n`` released
      - Stubs and strobes at the pins up to cycle 3 after the release are ignored. The first ``stub_strobe`` in cycle 4 or later is slot 0 of the first event. A register access is answered with error until the ``clk`` domain's reset state has reached the ``reg_clk`` domain as ended, which takes at most 4 ``reg_clk`` cycles. Later accesses complete normally.
    * - ``reg_rst_n`` low
-     - Within 3 ``reg_clk`` cycles ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0, and they stay 0 while the domain is in reset. An access that is in progress is cut, and a write may or may not have taken effect. An acknowledge can still complete an access normally in the first cycles of the reset. The track-finding pipeline runs on without change, and ``LAYER_STUBS`` keeps counting.
+     - Within 3 ``reg_clk`` cycles ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0, and they stay 0 while the domain is in reset. An access that is in progress is cut, and a write may or may not have taken effect. An acknowledge can still complete an access normally in the first cycles of the reset. The track-finding pipeline runs on without change, ``LAYER_STUBS`` keeps counting, and ``PARITY_ERRORS`` keeps its bits and takes new ones.
    * - ``reg_rst_n`` released
      - The port samples ``reg_req`` at every rising edge. The first sample that it acts on is the one taken at the end of cycle 4 after the release. If that sample is high, the request is answered with ``reg_ack`` and ``reg_error`` high and is not passed on. The port then waits for ``reg_req`` low. A request that rises in cycle 5 or later is served normally. You should therefore lower ``reg_req`` during the reset, repeat a write that was cut, and start the next access after cycle 4.
 

@@ -21,7 +21,7 @@ The design has two levels. The top level ``tsp`` holds the stub input stage, fou
      - ports, instances, output register
    * - ``tsp_input``
      - top
-     - input register, event counter, strobe and parity checks, coarse bin, accept bits of the layer counters (release 1.1)
+     - input register, event counter, strobe and parity checks, coarse bin, accept bits of the layer counters (release 1.1), parity check of each layer (release 2.2)
    * - ``tsp_vote``
      - top
      - road-map lookup on port 1 and vote register, for one pair
@@ -39,7 +39,7 @@ The design has two levels. The top level ``tsp`` holds the stub input stage, fou
      - record formatter on ``trk_data`` and ``trk_valid``
    * - ``tsp_config``
      - top
-     - clk side of the register port: decode, road-map port 0, window table, ``cfg_`` bus, status, layer counters (release 1.1)
+     - clk side of the register port: decode, road-map port 0, window table, ``cfg_`` bus, status, layer counters (release 1.1), parity errors (release 2.2)
    * - ``tsp_reg_port``
      - top
      - reg_clk side of the register port and its handshake crossing
@@ -332,6 +332,22 @@ A stub at the pins in cycle n is in ``valid_q`` at n+1, in its accept bit at n+2
 The decode sets ``is_stubs`` for 0xF20 to 0xF27 (``access_address[11:3]`` equal to 9'b1111_0010_0) and includes it in ``mapped``. ``read_stubs`` is registered in the decode step, like the other read selects. In the last step the selected counter, ``layer_stubs[access_address[2:0]]``, is ORed into the word that the response register takes. Every other source is zero when ``read_stubs`` is set. ``read_zero`` still clears the word of a write, so a write to a counter changes nothing and ends without error.
 
 The ordering rule of the interface document (section Accesses that meet the pipeline) follows from the steps of an access. ``tsp_reg_port`` raises the request level at a ``reg_clk`` edge at which it samples ``reg_req`` high, so never before ``reg_req`` rises. If the level rises in ``clk`` cycle c, the ``bit_sync`` shows it to ``tsp_config`` at c+2 at the earliest, the state goes from IDLE to BUSY at c+3, and the four steps (0 to 3) take the cycles c+3 to c+6. The response register takes the counter as it stands in step 3, the acknowledge step, which then holds at least every stub at the pins up to cycle c+3. Every stub presented before ``reg_req`` rose is therefore included. The acknowledge level rises at the same edge at which the response is taken, and ``reg_ack`` rises only after that level has passed the ``bit_sync`` on ``reg_clk``. The response register does not change until the last step of the next access, so a stub presented after ``reg_ack`` rises is not included. Between the two bounds the order depends on the phase of the clocks and is free.
+
+Parity errors (release 2.2)
+---------------------------
+
+Release 2.2 adds the register ``PARITY_ERRORS`` at 0xF28 (interface document, section Register map). It is brought into release 2.1's routed top by a metal-only ECO, from a patch of the frozen RTL in ``eco/parity_errors/``, and is built from spare cells. It adds 8 flip-flops and about 70 gates of the spare cells' types, all in the ``clk`` domain, so it makes no new crossing.
+
+``tsp_input`` forms the parity check of each layer, and the flag that sets ``STATUS.parity_error`` and the header's ``parity_error`` is the OR of those eight terms, so each bit is set under exactly the flag's condition::
+
+    layer_parity_error = {8{in_event}} & valid_q & (odd_slot ? 8'h55 : 8'hAA)
+    parity_error       = |layer_parity_error
+
+``tsp`` carries the eight wires to ``tsp_config``. There the sticky bits ``parity_errors`` sit beside ``status`` and behave like it. Each bit is set by its layer's term in every cycle. The acting step (``first_step``) of a write to 0xF28 clears the bits in which ``access_wdata`` holds a 1. A set wins over a clear in the same cycle. Only ``rst_n`` resets the bits, so they keep their values through ``reg_rst_n``. A stub at the pins in cycle n is in ``valid_q`` at n+1 and in its bit at n+2, as in ``status``.
+
+The decode sets ``is_parity`` for 0xF28 alone and includes it in ``mapped``, so the address no longer ends with an error, and ``read_zero`` still clears the word of a write. The read has no registered select, because that would take a ninth flip-flop. In the last step the bits, gated by ``is_parity`` from the held address, are ORed into the word that the response register takes, beside the layer counter. Every other source is zero at 0xF28. 0xF29 to 0xF2F stay unmapped.
+
+The ordering rules of the interface document follow as for the layer counters. If the request level rises in ``clk`` cycle c, the acting step comes at c+3 at the earliest and the clear takes effect at its end. A misplaced stub at the pins up to cycle c+1 has set its bit by then and is cleared, and that includes every stub presented before ``reg_req`` rose. A stub whose set term falls in the acting step itself is kept, because setting wins. The acknowledge level rises in step 3, after the clear, so a stub presented after ``reg_ack`` rises sets its bit after the clear. A read takes the bits in step 3, at c+6 at the earliest, which then hold every stub at the pins up to cycle c+4. The response register does not change until the last step of the next access.
 
 Clock gating (release 2.0)
 --------------------------
