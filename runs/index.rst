@@ -436,6 +436,16 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 474,620 (top, sign-off's count)
      - ``spares_skew.rst`` (failed: ``antenna``, ``electrical``, ``record``; budget check 3 of 28 over, views-check on a timer note)
+   * - Release 2.1, ``signoff run --only antenna,electrical`` on layout runs w8, w23 and w25
+     - top
+     - sign-off's antenna and electrical checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``spares_skew.rst``, Layout runs (w8: slew 0.569 ns at the first buffer's input, failed; w23: 1 antenna ratio and 12 clock pins up to 0.547 ns, failed; w25: both passed)
    * - Release 2.1, ``signoff run --only ... --record`` on the working build with run w25
      - top
      - the checks that give the recorded figures
@@ -476,3 +486,13 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - -
      - -
      - ``signoff_clean.rst``, Release 2.1 (36 minutes, all passed)
+   * - Release 2.1, CI from a fresh clone of ff723f1 (8 threads)
+     - both levels
+     - CI's 37 steps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``, Using the project (32 minutes, all passed)

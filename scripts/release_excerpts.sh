@@ -24,8 +24,10 @@ for level in $levels; do
 done
 
 # Drop the build folder from paths
+# Name a lock that was not beside the clone by what it is, not by its folder
 drop_folder() {
-    sed -E -e 's#(; logs in ).*/(signoff/[^/ ]+)$#\1\2#' -e "s#$build/##g"
+    sed -E -e 's#(; logs in ).*/(signoff/[^/ ]+)$#\1\2#' -e "s#$build/##g" \
+        -e 's#there is no [^ ]*/lock, so nothing was compared#no locked limits beside the clone, so nothing was compared#'
 }
 
 # Sign-off run and the project's checks
@@ -53,7 +55,7 @@ echo "release excerpts: writing $out/power_release_$tag.txt"
         --partition-report "$build/signoff/tsp_quarter/report.json" 2>/dev/null \
         | sed -n '/^By class/,/^  The parts add up/p;/^SRAM ports/,/^  Selected is/p' | drop_folder
     echo
-    echo "== make targets ($build/checks/targets/targets.txt)"
+    echo "== make targets (checks/targets/targets.txt)"
     drop_folder < "$build/checks/targets/targets.txt"
     grep -E "power_target" "$make_log" | drop_folder || true
 } > "$out/power_release_$tag.txt"
