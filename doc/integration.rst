@@ -272,7 +272,7 @@ Your clock tree must deliver at ``clk``:
 - Jitter within the uncertainty that the block's constraints already take on both clocks, 0.27 ns for setup and 0.05 ns for hold, beside 5% on-chip variation on cells and wires (``constraints/tsp_func.sdc``, Main clock and On-chip variation).
 - An insertion that lets your registers at the stub and track interfaces see the clock when the reference register does. That register stands for the mean arrival at the block's registers (about 5.13 ns after the pin at ``ss_100C_1v60``, 2.84 ns at ``tt_025C_1v80`` and 1.92 ns at ``ff_n40C_1v95``), and the port budgets below count from it. The timing models' arcs include this insertion.
 
-``reg_clk`` clocks only the register port (``tsp_reg_port``) and chain 55. It runs at 50 ns (20 MHz) and needs no phase relation to ``clk``. Every path between the clocks passes the register port's handshake, whose levels cross through two-flop synchronizers, and the constraints bound those paths to one ``clk`` period (``constraints/tsp_func.sdc``, Register port crossing). The handshake that you drive is given in ``doc/interface.rst``, Register port, Handshake: you hold ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable until ``reg_ack`` is high, and an access takes about 4 ``reg_clk`` cycles.
+``reg_clk`` clocks only the register port (``tsp_reg_port``) and chain 55. It runs at 50 ns (20 MHz) and needs no phase relation to ``clk``. Every path between the clocks passes the register port's handshake, whose levels cross through two-flop synchronizers, and the constraints bound those paths to one ``clk`` period (``constraints/tsp_func.sdc``, Register port crossing). The handshake that you drive, and the ``reg_clk`` edges at which ``reg_ack`` rises and falls, are given in ``doc/interface.rst``, Register port, Handshake.
 
 .. list-table:: ``reg_clk``, from the hand-off views
    :header-rows: 1

@@ -235,7 +235,7 @@ Every event gives one record on ``trk_data`` while ``trk_valid`` is high. Words 
    * - +25 to +46
      - stub words, in the order below, with ``trk_valid`` low in cycles without a word
 
-The stub words of an event come in the order of their slot, and within a slot in the order of their pair. A stub word can leave no earlier than +25, no earlier than the cycle after the previous stub word of its event, and no earlier than its earliest cycle. The earliest cycle of a stub in slot k is +19+j, where j is the number of slots before k in the event that hold at least one accepted stub. A stub whose cycle would come after +46 is dropped, and the last word of the record (at +46) then has the flag ``truncated``. An event with no track sends no stub word.
+The stub words of an event come in the order of their slot, and within a slot in the order of their pair. A stub word can leave no earlier than +25, no earlier than the cycle after the previous stub word of its event, and no earlier than its earliest cycle. The earliest cycle of a stub in slot k is +19+j, where j is the number of slots before k in the event that hold at least one accepted stub. It leaves in the first cycle that meets all three. A stub whose cycle would come after +46 is dropped, and the last word of the record (at +46) then has the flag ``truncated``. An event with no track sends no stub word.
 
 Note that a stub can be dropped only when the output is busy in every cycle from the later of +25 and its earliest cycle to +46. A record that is not full can therefore still lose stubs when many slots are occupied and the matching stubs come late in the event, because their earliest cycle comes late. The largest number of stub words in one record is 22.
 
@@ -314,9 +314,11 @@ Register port
 Handshake
 ~~~~~~~~~
 
-The port uses a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold all four until ``reg_ack`` is high. The block raises ``reg_ack`` for one access, with ``reg_rdata`` and ``reg_error`` valid in the same cycle. You then lower ``reg_req``, and the block lowers ``reg_ack`` in the cycle after it sees ``reg_req`` low. A new request may start once ``reg_ack`` is low. An access takes about 4 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and the exact count varies with the phase of the two clocks.
+The port uses a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold all four until ``reg_ack`` is high. The block raises ``reg_ack`` for one access, with ``reg_rdata`` and ``reg_error`` valid in the same cycle. You then lower ``reg_req``, and ``reg_ack`` falls at the first rising edge of ``reg_clk`` that samples ``reg_req`` low. A new request may start once ``reg_ack`` is low.
 
-``reg_error`` high with ``reg_ack`` means that the access was refused or cut by a reset. A read then returns 0. A write then may or may not have taken effect, and must be repeated. An access to an address that the map does not list ends with ``reg_error`` high, without effect.
+At the rated clocks, ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the one that first samples ``reg_req`` high, or at that edge itself when the request is refused because of a reset (section Resets). A request that is first sampled high at the second edge after the previous ``reg_ack`` rose gets its ``reg_ack`` one edge later, unless the previous access was refused or cut. ``reg_clk`` may stop between accesses, while ``reg_req`` and ``reg_ack`` are low, but not during a reset.
+
+``reg_error`` high with ``reg_ack`` means that the access was refused or cut by a reset. A read then returns 0. A write then may or may not have taken effect, and must be repeated. Whether it took effect is settled before ``reg_ack`` rises, or, for a write that ``reg_rst_n`` cuts, before the ``reg_clk`` domain leaves reset. An access to an address that the map does not list ends with ``reg_error`` high, without effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -363,6 +365,8 @@ Register map
 
 A shift written outside -2 to +2 is stored as the nearest of -2 and +2 and reads back so. Bits that a table does not hold read 0 and are ignored on write. A write to ``ID``, ``EVENTS`` or ``LAYER_STUBS`` is ignored without error. Every other address is unmapped. The tables (``ROAD_MAP``, ``SHIFT``, ``WINDOW``) have no reset value and keep their contents through both resets. ``STATUS`` and ``EVENTS`` are cleared by ``rst_n``.
 
+``EVENTS`` counts a record from +19, the cycle of its event header. In ``STATUS``, ``candidate_overflow`` is set from +19 and ``truncated`` from +46 of the event. The other three flags are set from 2 cycles after the cycle of the strobe or stub at the pins (for ``strobe_missing``, slot 0).
+
 ``LAYER_STUBS`` exists from release 1.1 on. Release 1.0 answered 0xF20 to 0xF27 with ``reg_error``, as unmapped addresses. Every other address and every port behaves as in release 1.0, cycle for cycle, except that the scan chains are longer (section Scan).
 
 A stub is counted when its valid bit is set in a slot of its layer's parity while an event runs. These are exactly the stubs that the event header counts and that the block stores for the stub words. A stub in a slot of the wrong parity, or one that comes while the block waits for its first strobe, is not counted. The counters are cleared by ``rst_n`` and keep their values through ``reg_rst_n``.
@@ -382,15 +386,15 @@ Accesses that meet the pipeline
    * - Write to a road-map word in the cycle in which a stub of that pair looks up the same word
      - The lookup reads the old word and the write takes place one cycle later. No lookup ever sees a mixture of the two words.
    * - Write to a road-map word near the time a stub looks it up
-     - The order is free: the stub votes with either the whole old or the whole new word. Stubs that arrive after ``reg_ack`` use the new word.
+     - The order is free: the stub votes with either the whole old or the whole new word. Stubs presented before ``reg_req`` of the write rises use the old word, and stubs presented after ``reg_ack`` rises use the new word.
    * - Read of a road-map word while stubs look it up
      - Both reads return the stored word.
    * - Write to ``SHIFT`` or ``WINDOW`` while an event uses the table
-     - The order is free for each entry: an event that is in progress uses the old or the new value of each entry. Each track loads its window entry at its own cycle (+13+t for track t), so for ``WINDOW`` the earlier tracks of an event may use the old value and the later ones the new value, never the other way round. Events whose slot 0 comes after ``reg_ack`` use the new value.
+     - An entry is the word at one address. The order is free for each entry: an event that is in progress uses the old or the new value of each entry. Each track loads its window entries at its own cycle (+13+t for track t), so for ``WINDOW`` the earlier tracks of an event may use the old value and the later ones the new value, never the other way round. A track whose cycle +13+t comes after ``reg_ack`` rises uses the new value, and so does every event whose slot 0 comes after ``reg_ack``.
    * - Write 1 to a ``STATUS`` flag in the cycle in which the pipeline sets it
      - The flag stays set, because setting wins.
    * - Read of ``STATUS`` or ``EVENTS`` while the pipeline changes them
-     - The value from before or after the change.
+     - Every change made before ``reg_req`` of the read rises is included, and none made after ``reg_ack`` rises. The order is free for the changes in between.
    * - Read of ``LAYER_STUBS`` while stubs of its layer arrive
      - Every stub presented at the pins before ``reg_req`` of the read rises is included, and no stub presented after ``reg_ack`` rises is included. The order is free for the stubs in between.
    * - Write 1 to a ``PARITY_ERRORS`` bit while stubs of its layer arrive in slots of the wrong parity
@@ -403,7 +407,7 @@ Resets
 
 Both resets assert asynchronously into their synchronizers and reach the logic at edges of their own clock. Each must be held low for at least 150 ns (17 ``clk`` cycles and 3 ``reg_clk`` cycles) with both clocks running. Both must be asserted at power-up.
 
-Cycles after a release are counted in the clock of that reset. Cycle 0 is the cycle in which the reset rises, and cycle 1 begins at the next rising edge. A domain is in reset from 2 cycles after its reset falls (at most 3) until the end of cycle 3 after its reset rises. In simulation the release always meets the first edge, so these counts are exact there. In silicon a release that misses the first edge's recovery time adds one cycle.
+Cycles after a release are counted in the clock of that reset. Cycle 0 is the cycle in which the reset rises, and cycle 1 begins at the next rising edge. Cycles after a fall are counted in the same way, from the cycle in which the reset falls. A domain is in reset from cycle 2 after its reset falls (at most 3) until the end of cycle 3 after its reset rises. It runs on unchanged until it is in reset, so in simulation the record goes on through cycle 2 after ``rst_n`` falls and ``trk_valid`` is low from cycle 3. In simulation the release always meets the first edge, so these counts are exact there. In silicon a release that misses the first edge's recovery time adds one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -413,9 +417,9 @@ Cycles after a release are counted in the clock of that reset. Cycle 0 is the cy
    * - ``rst_n`` low
      - Within 3 ``clk`` cycles ``trk_valid`` is low, and it stays low until the first record of an event that starts after the reset. Events in progress are lost. ``STATUS``, ``EVENTS``, ``LAYER_STUBS`` and ``PARITY_ERRORS`` are cleared, the event number restarts at 0, and the block waits for the next ``stub_strobe``. The tables keep their contents.
    * - ``rst_n`` low during a register access
-     - The access ends either normally, with correct read data, or with ``reg_ack`` and ``reg_error`` high. An access that starts while the ``clk`` domain is in reset ends with ``reg_error`` high. A write that ends with an error may or may not have taken effect.
+     - The access ends either normally, with correct read data, or with ``reg_ack`` and ``reg_error`` high. A read of ``STATUS``, ``EVENTS``, ``LAYER_STUBS`` or ``PARITY_ERRORS`` that ends normally returns the value from before or after the reset. An access that starts while the ``clk`` domain is in reset ends with ``reg_error`` high. A write that ends with an error may or may not have taken effect.
    * - ``rst_n`` released
-     - Stubs and strobes at the pins up to cycle 3 after the release are ignored. The first ``stub_strobe`` in cycle 4 or later is slot 0 of the first event. A register access is answered with error until the ``clk`` domain's reset state has reached the ``reg_clk`` domain as ended, which takes at most 4 ``reg_clk`` cycles. Later accesses complete normally.
+     - Stubs and strobes at the pins up to cycle 3 after the release are ignored. The first ``stub_strobe`` in cycle 4 or later is slot 0 of the first event. A register access is answered with error until the ``clk`` domain's reset state has reached the ``reg_clk`` domain as ended. A request that the port samples at the end of ``reg_clk`` cycle 4 after ``rst_n`` rises, or later, completes normally.
    * - ``reg_rst_n`` low
      - Within 3 ``reg_clk`` cycles ``reg_ack``, ``reg_error`` and ``reg_rdata`` are 0, and they stay 0 while the domain is in reset. An access that is in progress is cut, and a write may or may not have taken effect. An acknowledge can still complete an access normally in the first cycles of the reset. The track-finding pipeline runs on without change, ``LAYER_STUBS`` keeps counting, and ``PARITY_ERRORS`` keeps its bits and takes new ones.
    * - ``reg_rst_n`` released

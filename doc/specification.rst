@@ -62,7 +62,7 @@ The design has two levels. The top level ``tsp`` holds the stub input stage, fou
 Sizing
 ------
 
-The parameter ``PHI0_BINS`` (P) is the number of coarse phi0 bins per quarter, accepted from 8 to 20, planned 16. It is set in ``rtl/tsp_pkg.sv``. The value and the cell counts that decided it are in ``runs/``.
+The parameter ``PHI0_BINS`` (P) is the number of coarse phi0 bins per quarter, accepted from 8 to 20. This release is built with P = 16, set in ``rtl/tsp_pkg.sv``. The cell counts that decided the value are in ``runs/trial_synthesis.rst``.
 
 The sizes of the signed-off layouts are below, from the final stage's ``layout.txt`` of each level and from the sign-off reports of the clean run in ``runs/signoff_clean.rst``. Placed standard cells are counted without tap cells, antenna diodes and fillers. The flow places no decap cells.
 
