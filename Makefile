@@ -267,7 +267,7 @@ include flow/tsp.mk
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets targets-power-bad views-check views-check-bad \
                  pins-check pins-check-bad equiv-final-quarter equiv-final-top miter-mutant-decode-step \
-                 scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad wrap-sim-survivor gating-sim gating-sim-bad \
+                 scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad wrap-sim-survivor gating-sim gating-sim-bad shift-write-sim shift-write-sim-bad \
                  layout-digest layout-digest-bad spares-check spares-check-bad tracks-check tracks-check-bad
 # Sign-off configurations: both levels, and release 1.0's partition layout against the port
 # budgets of release 1.2
@@ -306,6 +306,7 @@ include scripts/targets.mk
 include scripts/views.mk
 include scripts/mutants.mk
 include scripts/gating.mk
+include scripts/shift_write.mk
 include scripts/spares.mk
 include scripts/tracks.mk
 include scripts/parity.mk

@@ -390,7 +390,7 @@ Accesses that meet the pipeline
    * - Read of a road-map word while stubs look it up
      - Both reads return the stored word.
    * - Write to ``SHIFT`` or ``WINDOW`` while an event uses the table
-     - An entry is the word at one address. The order is free for each entry: an event that is in progress uses the old or the new value of each entry. Each track loads its window entries at its own cycle (+13+t for track t), so for ``WINDOW`` the earlier tracks of an event may use the old value and the later ones the new value, never the other way round. A track whose cycle +13+t comes after ``reg_ack`` rises uses the new value, and so does every event whose slot 0 comes after ``reg_ack``.
+     - An entry is the word at one address. The order is free for each entry: an event that is in progress uses the old or the new value of each entry. Every quarter takes an event's ``SHIFT`` entries as they stand in cycle +6. Each track loads its window entries at its own cycle (+13+t for track t), so for ``WINDOW`` the earlier tracks of an event may use the old value and the later ones the new value, never the other way round. A track whose cycle +13+t comes after ``reg_ack`` rises uses the new value, and so does every event whose slot 0 comes after ``reg_ack``.
    * - Write 1 to a ``STATUS`` flag in the cycle in which the pipeline sets it
      - The flag stays set, because setting wins.
    * - Read of ``STATUS`` or ``EVENTS`` while the pipeline changes them

@@ -280,6 +280,8 @@ Ghost exchange
 
 Each partition sends its confirmed roads of the two columns next to each boundary and receives its neighbors'. Bits [7:0] carry the column next to the boundary and bits [15:8] the one after it, by Pt bin. Group A faces the vertical neighbor and group B the horizontal one. With the copies placed as in the floorplan, the lower neighbor (in phi) is on group A for odd quarters and on group B for even quarters. The top ties ``ghost_b_in`` of quarters 0 and 3 to 0, because they face the sector's edges there.
 
+The triplet registers, the ghost outputs among them, load once per event, at the end of +6, the first cycle in which the majority's roads of the closed array stand, and hold until the next event. Ghost removal at +8 therefore sees the partition's own columns and its neighbors' copies of their edge columns from the same cycle, so every partition takes each shift-table entry as it stands in +6, and no run of roads across a boundary is judged with two values of one entry.
+
 .. list-table::
    :header-rows: 1
 

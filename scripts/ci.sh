@@ -148,5 +148,6 @@ step --pending scan_shift_sim tsp-scan make scan-top-sim THREADS="$threads"
 step --pending four_state_sim reset-xcheck make xcheck THREADS="$threads"
 step wrap make wrap-sim wrap-sim-bad wrap-sim-survivor THREADS="$threads"
 step gating make gating-sim gating-sim-bad THREADS="$threads"
+step shift-write make shift-write-sim shift-write-sim-bad THREADS="$threads"
 
 finish 0
