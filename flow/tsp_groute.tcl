@@ -14,11 +14,22 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 source $flow_dir/tsp_reserve.tcl
 reserve_routing [ord::get_db_block]
 
+# Clear the last route's congestion markers
+# A route that ends clean stores no markers and writes the earlier route's into its report, which the
+# overflow count would then take for this route's.
+proc clear_route_markers {report_file} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete $report_file
+}
+
 # Route globally on met1 to met5, on the tracks
 # A few edges by the west strip and the column gap can stay over after the first route. The route
 # is accepted, and the rerouting after repair, which routes round the congestion again, must end clean.
 set_global_routing_layer_adjustment met1-$top_max_layer $top_route_adjustment
-file delete $results_dir/congestion.rpt
+clear_route_markers $results_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $results_dir/congestion.rpt -verbose {*}[global_route_options]
 set first_overflow [overflow_edges $results_dir/congestion.rpt]
 puts "groute: $first_overflow gcell edges overflow after the first route"
@@ -38,6 +49,7 @@ repair_timing -hold -hold_margin $hold_margin
 lassign [new_cells $before] hold_count hold_area
 repair_held_nets
 detailed_placement
+clear_route_markers $results_dir/congestion.rpt
 global_route -end_incremental
 puts [format "groute: %d hold cells, %.1f um2" $hold_count $hold_area]
 
@@ -79,6 +91,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+clear_route_markers $results_dir/congestion.rpt
 global_route -end_incremental
 puts "groute: $diodes diodes at the partitions' inputs"
 
