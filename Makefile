@@ -36,7 +36,8 @@ RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.s
 # The partition reads only its own modules, so a change of the top alone leaves its layout as it is.
 QUARTER_RTL ?= $(RTL_PACKAGE) rtl/clock_gate.sv $(sort $(wildcard rtl/quarter_*.sv)) rtl/tsp_quarter.sv
 TOP_RTL ?= $(RTL_FILES)
-QUARTER_FUNC_SDC = constraints/tsp_quarter_func.sdc
+# The partition's flow and views take release 1.2's budgets, which the routed tops need
+QUARTER_FUNC_SDC = constraints/tsp_quarter_budgets.sdc
 QUARTER_SHIFT_SDC = constraints/tsp_quarter_shift.sdc
 TOP_FUNC_SDC = constraints/tsp_func.sdc
 TOP_SHIFT_SDC = constraints/tsp_shift.sdc
@@ -269,8 +270,8 @@ SIGNOFF_CHECKS = check-quarter check-tsp flat-timing flat-timing-quarter targets
                  pins-check pins-check-bad equiv-final-quarter equiv-final-top miter-mutant-decode-step \
                  scan-quarter-sim scan-top-sim xcheck wrap-sim wrap-sim-bad wrap-sim-survivor gating-sim gating-sim-bad shift-write-sim shift-write-sim-bad \
                  layout-digest layout-digest-bad spares-check spares-check-bad tracks-check tracks-check-bad
-# Sign-off configurations: both levels, and release 1.0's partition layout against the port
-# budgets of release 1.2
+# Sign-off configurations: both levels, and the partition against the port budgets of release 1.2,
+# which its flow reads
 SIGNOFF_LEVELS = tsp_quarter tsp tsp_quarter_budgets
 
 signoff:

@@ -179,7 +179,7 @@ Each run also writes the worst setup and hold path of every class of path into `
 
 The ``func`` runs also measure what the top gives each copy's port groups, in ``func_<corner>.port_figures``, with the worst path behind each figure in ``func_<corner>.port_paths.rpt``. The port budget check of section Port budgets judges them. With ``FLAT_TRACE`` set to pairs of a pin and an endpoint, each run also reports those paths in full in ``<mode>_<corner>.trace.rpt``, for tracing a change between two layouts with ``scripts/path_diff.py``.
 
-``make flat-timing-quarter`` runs the same script on the partition alone and prints its figures beside those of the flow's routed timing. Its ``func`` runs read the budget file ``BUDGET_SDC``, release 1.2's by default, and write the partition's worst setup and hold slack on each port group to ``func_<corner>.port_slack``. With release 1.0's constraints it gave the flow's own setup and hold slack in all four runs (for example +0.372 and +0.496 ns in ``func`` at ``ss_100C_1v60`` on the partition of the first sign-off). With release 1.2's budgets its ``func`` slacks are lower than the flow's, which times release 1.0's budgets.
+``make flat-timing-quarter`` runs the same script on the partition alone and prints its figures beside those of the flow's routed timing. Its ``func`` runs read the budget file ``BUDGET_SDC``, release 1.2's by default, and write the partition's worst setup and hold slack on each port group to ``func_<corner>.port_slack``. With release 1.0's constraints it gave the flow's own setup and hold slack in all four runs (for example +0.372 and +0.496 ns in ``func`` at ``ss_100C_1v60`` on the partition of the first sign-off). From release 2.2 the flow times release 1.2's budgets too.
 
 To see a run fail, leave out the candidates' output delays::
 
@@ -545,7 +545,7 @@ Release 1.2 gives the partition new port budgets that both released tops and rel
      - ``SIGNOFF PASS``. Its ``sdc`` check was seen once to fail with the configuration naming ``constraints/tsp_quarter_func.sdc`` (``runs/partition_budgets.rst``, Release 1.2's budgets); no project check repeats that, since it would test the sign-off command's own check
    * - layouts unchanged
      - ``make layout-digest`` (CI step ``layout-digest``)
-     - the DEF and GDS of the partition that make builds have the digests of release 1.0's partition (``tests/cases/layout_digests_1_0.txt``)
+     - the DEF and GDS of the partition that make builds have the digests of release 2.2's partition (``tests/cases/layout_digests_2_2.txt``)
    * - layouts unchanged, bad input
      - ``make layout-digest-bad`` (CI step ``layout-digest``)
      - the comparison fails on a copy of the partition's DEF with one cell moved by one site, and on a copy of its GDS with the reference of one logic cell (not a filler, tap or decap) moved by 0.46 um
@@ -559,7 +559,7 @@ Port budgets
 
 With release 1.0's budgets the check failed on the tops of releases 1.0 and 1.1 with six groups over (``runs/partition_budgets.rst``, Release 1.2's budgets). With the header line of a figure file deleted it stopped with an error at the first line of figures, without the untimed ports named it stopped at ``quarter_id[*] is not timed``, and with a budget or a figure that is not a finite number (``nan`` included) it stopped at that line. Each run deletes the figure files of an earlier run first, so the check never reads stale figures. ``make flat-timing-quarter`` with ``BUDGET_UNTIMED`` empty failed at the scan ports, which have no path in ``func``. An error exits with 2.
 
-The layout digests are taken by ``scripts/layout_digest.py take`` on the build that the digest file names. Release 2.0 lays the top out anew, so only the partition's digests are kept. They were taken again from the partition of the clean run of ``820951b`` and equal those of the build of ``7018c3b``. A DEF's digest leaves out its comment lines, and a GDS's reads the dates of the library and of each structure as zeros. Builds with 4, 6 and 8 threads gave the same digests.
+The layout digests are taken by ``scripts/layout_digest.py take`` on the build that the digest file names. Only the partition's digests are kept, because the top is laid out anew in each release. Release 2.2 lays the partition out again, so its digests (``tests/cases/layout_digests_2_2.txt``) were taken from the working build and the clean run of release 2.2 rebuilt the same files. Release 1.0's digests stay in ``tests/cases/layout_digests_1_0.txt`` for the commits of releases 1.2 to 2.1. A DEF's digest leaves out its comment lines, and a GDS's reads the dates of the library and of each structure as zeros. Builds with 4, 6 and 8 threads gave the same digests.
 
 Results
 -------

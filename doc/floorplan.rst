@@ -143,7 +143,7 @@ Sizes and margins
 Partition
 ~~~~~~~~~
 
-The partition's core is its cell area, with every flop at the size of its scan twin, divided by the starting utilization of 60%, with a width over height of 1.24. A margin of 5 um surrounds the core. At 20,865 cells the partition's floorplan gives a core of 617.78 x 497.76 um, and with the margins the abstract of 627.90 x 508.64 um that this build uses.
+The partition's core was sized at RTL freeze from release 1.0's cell area, with every flop at the size of its scan twin, divided by the starting utilization of 60%, with a width over height of 1.24. At 20,865 cells that gave a core of 617.78 x 497.76 um (1343 sites by 183 rows), and with a margin of 5 um around it the abstract of 627.90 x 508.64 um. The core is now frozen at that size (``flow/settings.tcl``), so a change of the partition's RTL keeps the outline and the pins. Release 2.2's 21,301 cells fill it to 60.5% with their scan twins.
 
 Partition block
 ~~~~~~~~~~~~~~~

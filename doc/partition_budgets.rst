@@ -114,7 +114,7 @@ For hold, the receiver's register can see its clock up to 0.46 ns later than the
 Shift mode
 ----------
 
-In ``shift`` both clocks run at 40 ns, and every port has a budget of 10 ns each way and a minimum of 0, which ``constraints/tsp_quarter_shift.sdc`` gives. ``scan_en`` is held at 1 and ``rst_n`` at 1.
+In ``shift`` both clocks run at 40 ns, and every port has a budget of 10 ns each way and a minimum of 0, which ``constraints/tsp_quarter_shift.sdc`` gives. ``rst_n`` is held at 1, and ``scan_en`` is timed with that budget like the other inputs.
 
 Placed slack by port group
 --------------------------
@@ -252,4 +252,4 @@ The top's figures are the worst of the four copies, from the budget checks of th
 
 The partition's own sign-off against these budgets is ``signoff/tsp_quarter_budgets.toml``, which reads release 1.0's partition database and ``constraints/tsp_quarter_budgets.sdc`` and restates the budgets, driver and load. Its setup slack is +0.247 ns, against +0.442 ns at release 1.0's budgets, and its hold slack is unchanged at +0.086 ns. Its ``sdc`` check fails when the configuration names release 1.0's constraints, since their budgets are below those it restates.
 
-A later change to the partition must meet these budgets in its own sign-off. Its flow still reads ``constraints/tsp_quarter_func.sdc``, which holds release 1.0's budgets, so that ``make`` rebuilds the released databases. A partition that is laid out again should take release 1.2's budgets into its flow constraints.
+A later change to the partition must meet these budgets in its own sign-off. From release 2.2, which lays the partition out again, its flow and timing views read ``constraints/tsp_quarter_budgets.sdc``. ``constraints/tsp_quarter_func.sdc`` keeps release 1.0's budgets for ``signoff/tsp_quarter.toml``.

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Size the core for the starting utilization, on whole sites and rows
+# Take the core frozen at RTL freeze, on whole sites and rows
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
         set site_master [$lib findSite $site]
@@ -35,9 +35,8 @@ foreach lib [$db getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
-set core_area [expr {$cell_area * 100.0 / $quarter_utilization}]
-set sites [expr {round(sqrt($core_area * $quarter_width_over_height) / $site_width)}]
-set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
+set sites $quarter_core_sites
+set rows $quarter_core_rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin_x [expr {ceil($quarter_core_margin / $site_width) * $site_width}]

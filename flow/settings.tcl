@@ -11,9 +11,10 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set_thread_count $env(THREADS)
 
 # Floorplan of the partition
-# The outline is 1.24 times as wide as it is tall, as the block's floorplan expects (about 620 x 500 um).
-set quarter_utilization 60
-set quarter_width_over_height 1.24
+# The core is frozen at its size of RTL freeze, 1343 sites by 183 rows (617.78 x 497.76 um), which 60%
+# utilization of release 1.0's cells at a width over height of 1.24 gave, so the outline stays 627.90 x 508.64 um.
+set quarter_core_sites 1343
+set quarter_core_rows 183
 set quarter_core_margin 5.0
 set quarter_pin_layers {met2 met3}
 

@@ -79,7 +79,7 @@ switch $level {
 # Check the flow's settings against the targets
 set names {chains chain_limit max_layer pin_layers}
 if {$utilization_target ne ""} {
-    lappend names utilization width_over_height
+    lappend names core_sites core_rows
 }
 foreach name $names {
     if {![info exists ${prefix}_$name]} {
@@ -88,11 +88,11 @@ foreach name $names {
     }
 }
 if {$utilization_target ne ""} {
-    set utilization_setting [set ${prefix}_utilization]
-    set aspect_setting [set ${prefix}_width_over_height]
+    # Width over height of the frozen core, on the unithd site of 0.46 x 2.72 um
+    set aspect_setting [expr {0.46 * [set ${prefix}_core_sites] / (2.72 * [set ${prefix}_core_rows])}]
     lassign $aspect_range low high
-    result [expr {$utilization_setting == 100 * $utilization_target}] settings_utilization "$utilization_setting% against [expr {100 * $utilization_target}]%"
-    result [expr {$aspect_setting >= $low && $aspect_setting <= $high}] settings_aspect "width over height $aspect_setting against $low to $high"
+    result [expr {$aspect_setting >= $low && $aspect_setting <= $high}] settings_aspect \
+        [format "core width over height %.3f against %s to %s" $aspect_setting $low $high]
 }
 result [expr {[set ${prefix}_chains] == $expected_chains}] settings_chains "[set ${prefix}_chains] against $expected_chains"
 result [expr {[set ${prefix}_chain_limit] <= $chain_limit_target}] settings_chain_limit "[set ${prefix}_chain_limit] against at most $chain_limit_target"

@@ -56,22 +56,23 @@ scan-top-sim: $(TSP_FINAL).odb $(QUARTER_FINAL).odb
 
 .PHONY: scan-top-sim
 
-# Partition layout of release 1.0, shown unchanged
+# Partition layout of release 2.2, shown unchanged
 # The digest file was written by scripts/layout_digest.py take from the partition of a build
 # that its header names; the digests leave out the dates. The partition signed off against
-# release 1.2's budgets, and placed in the top, must be release 1.0's.
-LAYOUT_DIGESTS_1_0 = tests/cases/layout_digests_1_0.txt
-LAYOUT_FILES_1_0 = quarter_def=$(QUARTER_FINAL).def quarter_gds=$(QUARTER_FINAL).gds
+# release 1.2's budgets, and placed in the top, must be release 2.2's. Release 1.0's digests
+# stay in tests/cases/layout_digests_1_0.txt for the commits of releases 1.2 to 2.1.
+LAYOUT_DIGESTS = tests/cases/layout_digests_2_2.txt
+LAYOUT_FILES = quarter_def=$(QUARTER_FINAL).def quarter_gds=$(QUARTER_FINAL).gds
 LAYOUT_BAD_DIR = $(CHECKS)/layout_digest_bad
 
 layout-digest: $(QUARTER_FINAL).gds
-	python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS_1_0) $(LAYOUT_FILES_1_0)
+	python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS) $(LAYOUT_FILES)
 
 # The comparison must fail on the partition with one cell moved by one site,
 # in the DEF and in the GDS, and for that reason alone.
 # $(call digest_must_fail,NAME,FILE)
 define digest_must_fail
-status=0; python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS_1_0) $1=$2 > $2.out 2>&1 || status=$$?; \
+status=0; python3 scripts/layout_digest.py check --digests $(LAYOUT_DIGESTS) $1=$2 > $2.out 2>&1 || status=$$?; \
 if [ $$status -eq 1 ] && grep -q "^layout digest: FAIL $1 .* differs" $2.out; then \
     echo "layout-digest-bad: $1 with a moved cell failed as it must"; \
 else \

@@ -1,4 +1,4 @@
-# Phi-quarter partition: release 1.0's layout against the budgets of release 1.2
+# Phi-quarter partition against the budgets of release 1.2, which its flow reads
 include = "signoff/tsp_quarter.limits.toml"
 design = "designs/tsp_quarter.json"
 
