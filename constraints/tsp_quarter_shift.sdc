@@ -11,9 +11,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Scan enable and reset
-# Hold scan_en at 1, because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
+# Reset
 # Hold rst_n inactive, because a reset during shift would clear the patterns.
 set_case_analysis 1 [get_ports rst_n]
 
@@ -29,6 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port
+# scan_en is timed like the other inputs, so that the shift enables and the clock gates' test enables meet its budget.
 set timed_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 10.0 $timed_inputs
 set_input_delay {*}$outside -min 0.0 $timed_inputs

@@ -25,9 +25,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Hold the whole design to the views' default limit of 0.5 ns instead, which covers those pins.
 set_max_transition 0.5 [current_design]
 
-# Scan enable and resets
-# Hold scan_en at 1, because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
+# Resets
 # Hold both resets inactive, because a reset during shift would clear the patterns.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
@@ -66,3 +64,11 @@ set_max_delay 8.91 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 8.91 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Scan enable
+# scan_en is timed with the budget of the clk inputs, so that the scan enables, the clock gates' test enables
+# and the reset synchronizers' bypass meet it. It also reaches the reg_clk flops of chain 55 and the reg_clk
+# reset synchronizer. In shift the tester runs both clocks in phase, so those flops take it within the shift
+# period, less 10 ns that cover the clk insertion from which its budget counts (5.1 ns at the slow corner),
+# in place of the handshake's bound.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]

@@ -368,11 +368,17 @@ Each budget is the part of the period that your side of a path may use. It count
      - 0.0
      - not timed, false paths in ``func``
    * - Data and scan ports in ``shift``
-     - the ports above, ``scan_in``, ``scan_out`` and ``scan_en``
+     - the ports above, ``scan_in`` and ``scan_out``
      - as in ``func``
      - 10.0
      - 0.0
      - scan inputs 24.251, 0.082, scan outputs 25.074, 0.085
+   * - Scan enable in ``shift``
+     - ``scan_en``
+     - ``clk``
+     - 10.0
+     - 0.0
+     - 7.498, 0.118
 
 The budgets come from ``constraints/tsp_func.sdc`` and ``constraints/tsp_shift.sdc`` (Budgets from the mean clock arrival, and the groups that follow it). If your registers at an interface see the clock at the same time as the reference register, the following holds:
 
@@ -380,7 +386,7 @@ The budgets come from ``constraints/tsp_func.sdc`` and ``constraints/tsp_shift.s
 - For an output, your wire, buffers and register setup may take at most the maximum, and the hold time of your register less your shortest wire delay must not exceed 0 ns.
 - A register of yours that sees the clock d ns before the reference has d ns more for the setup of an input path and d ns less hold margin on it. For an output it is the reverse.
 
-The stub budget of 3.6 ns assumes that the deserializers abut the west edge, and the track budget of 4.5 ns leaves room to cross the die to the serializer. Case analysis holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, and it has a budget only in ``shift``.
+The stub budget of 3.6 ns assumes that the deserializers abut the west edge, and the track budget of 4.5 ns leaves room to cross the die to the serializer. Case analysis holds ``scan_en`` at 0 in ``func``, where it has no budget. In ``shift`` it is timed like the other ``clk`` inputs, at every flop's scan enable, every clock gate's test enable and the reset synchronizers' bypass (``constraints/tsp_shift.sdc``, Scan enable). The ``reg_clk`` flops of chain 55 and the ``reg_clk`` reset synchronizer must see it within 30 ns of the ``clk`` edge that it follows, with the trees' insertion left out. That is the shift period less 10 ns, which cover the ``clk`` insertion from which the budget counts, and it holds when the tester runs the two clocks in phase, as it does in shift.
 
 Scan
 ----
@@ -409,7 +415,7 @@ Every flip-flop of the block lies on one of 56 chains from ``scan_in[i]`` to ``s
 
 The lengths come from the scan stitch reports ``build/quarter/place/chains.txt`` and ``build/tsp/place/chains.txt``. The block holds 19,063 scan flops, 18,974 of them on ``clk``, which agrees with the flat timing's count of ``clk`` flops. One load of the longest chain takes 427 shifts, 17.08 us at 40 ns.
 
-To shift, you hold ``scan_en`` at 1 and both resets at 1, and run both clocks at 40 ns (25 MHz). These are the case values of ``constraints/tsp_shift.sdc`` (Scan enable and resets). While ``scan_en`` is 1 the clock gates pass the clock and the reset synchronizers hold their outputs inactive. In functional operation ``scan_en`` must be 0.
+To shift, you hold both resets at 1, drive ``scan_en`` to 1 within its budget (section Port budgets), and run both clocks in phase at 40 ns (25 MHz). ``constraints/tsp_shift.sdc`` holds the resets by case analysis (Resets) and times ``scan_en`` (Scan enable), so ``scan_en`` may change in any shift cycle, the first and the last included. While ``scan_en`` is 1 the clock gates pass the clock and the reset synchronizers hold their outputs inactive. In functional operation ``scan_en`` must be 0.
 
 The shift simulation of the routed netlists (``make scan-top-sim``, ``doc/checks.rst``, Scan shift simulation) passed all 56 chains in the clean run. No capture patterns were generated, and no capture mode is constrained.
 

@@ -21,7 +21,7 @@ The design has two levels. The top level ``tsp`` holds the stub input stage, fou
      - ports, instances, output register
    * - ``tsp_input``
      - top
-     - input register, event counter, strobe and parity checks, coarse bin, accept bits of the layer counters (release 1.1), parity check of each layer (release 2.2)
+     - input register, event counter, strobe and parity checks, coarse bin, accept bits of the layer counters (release 1.1), parity check of each layer (release 2.3)
    * - ``tsp_vote``
      - top
      - road-map lookup on port 1 and vote register, for one pair
@@ -39,7 +39,7 @@ The design has two levels. The top level ``tsp`` holds the stub input stage, fou
      - record formatter on ``trk_data`` and ``trk_valid``
    * - ``tsp_config``
      - top
-     - clk side of the register port: decode, road-map port 0, window table, ``cfg_`` bus, status, layer counters (release 1.1), parity errors (release 2.2)
+     - clk side of the register port: decode, road-map port 0, window table, ``cfg_`` bus, status, layer counters (release 1.1), parity errors (release 2.3)
    * - ``tsp_reg_port``
      - top
      - reg_clk side of the register port and its handshake crossing
@@ -335,10 +335,10 @@ The decode sets ``is_stubs`` for 0xF20 to 0xF27 (``access_address[11:3]`` equal 
 
 The ordering rule of the interface document (section Accesses that meet the pipeline) follows from the steps of an access. ``tsp_reg_port`` raises the request level at a ``reg_clk`` edge at which it samples ``reg_req`` high, so never before ``reg_req`` rises. If the level rises in ``clk`` cycle c, the ``bit_sync`` shows it to ``tsp_config`` at c+2 at the earliest, the state goes from IDLE to BUSY at c+3, and the four steps (0 to 3) take the cycles c+3 to c+6. The response register takes the counter as it stands in step 3, the acknowledge step, which then holds at least every stub at the pins up to cycle c+3. Every stub presented before ``reg_req`` rose is therefore included. The acknowledge level rises at the same edge at which the response is taken, and ``reg_ack`` rises only after that level has passed the ``bit_sync`` on ``reg_clk``. The response register does not change until the last step of the next access, so a stub presented after ``reg_ack`` rises is not included. Between the two bounds the order depends on the phase of the clocks and is free.
 
-Parity errors (release 2.2)
+Parity errors (release 2.3)
 ---------------------------
 
-Release 2.2 adds the register ``PARITY_ERRORS`` at 0xF28 (interface document, section Register map). It is brought into release 2.1's routed top by a metal-only ECO, from a patch of the frozen RTL in ``eco/parity_errors/``, and is built from spare cells. It adds 8 flip-flops and about 70 gates of the spare cells' types, all in the ``clk`` domain, so it makes no new crossing.
+Release 2.3 adds the register ``PARITY_ERRORS`` at 0xF28 (interface document, section Register map). It is brought into release 2.2's routed top by a metal-only ECO, from a patch of the frozen RTL in ``eco/parity_errors/``, and is built from spare cells. It adds 8 flip-flops and about 70 gates of the spare cells' types, all in the ``clk`` domain, so it makes no new crossing.
 
 ``tsp_input`` forms the parity check of each layer, and the flag that sets ``STATUS.parity_error`` and the header's ``parity_error`` is the OR of those eight terms, so each bit is set under exactly the flag's condition::
 
@@ -446,7 +446,7 @@ Each partition gets a registered synchronous reset from the top. The road maps k
 Modes
 ~~~~~
 
-``func`` times ``clk`` at 8.91 ns and ``reg_clk`` at 50 ns. ``shift`` holds ``scan_en`` at 1 and both resets inactive, and times both clocks at 40 ns (25 MHz). Scan chains hold at most 450 flip-flops and never mix clocks. Each partition has 10 chains and the top 16, so the top's ports are ``scan_in[55:0]`` and ``scan_out[55:0]``, and partition q owns bits 10q to 10q+9. In ``func`` nobody observes ``scan_out``, so the ``func`` constraints give it a delay and a false path with that reason.
+``func`` times ``clk`` at 8.91 ns and ``reg_clk`` at 50 ns. ``shift`` holds both resets inactive, times both clocks at 40 ns (25 MHz), and times ``scan_en`` as an input of ``clk``, so the scan enables, the clock gates' test enables and the reset synchronizers' bypass meet its budget. Its paths into the ``reg_clk`` flops are bounded to 30 ns, the shift period less 10 ns that cover the ``clk`` insertion from which the budget counts. Scan chains hold at most 450 flip-flops and never mix clocks. Each partition has 10 chains and the top 16, so the top's ports are ``scan_in[55:0]`` and ``scan_out[55:0]``, and partition q owns bits 10q to 10q+9. In ``func`` nobody observes ``scan_out``, so the ``func`` constraints give it a delay and a false path with that reason.
 
 RTL freeze
 ----------

@@ -387,6 +387,7 @@ if {$hierarchy && $mode eq "func"} {
         all {} \
         scan_inputs {-from {[get_ports scan_in*]}} \
         scan_outputs {-to {[get_ports scan_out*]}} \
+        scan_enable {-from {[get_ports scan_en]}} \
         ghost {-through {[get_pins u_quarter*/ghost_*_in*]}}]
 } elseif {$mode eq "func"} {
     set classes [list \
@@ -404,6 +405,7 @@ if {$hierarchy && $mode eq "func"} {
         all {} \
         scan_inputs {-from {[get_ports scan_in*]}} \
         scan_outputs {-to {[get_ports scan_out*]}} \
+        scan_enable {-from {[get_ports scan_en]}} \
         registers {-from {[all_registers -clock_pins]} -to {[all_registers -data_pins]}}]
 }
 set class_file [open $out/$label.classes w]

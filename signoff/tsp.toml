@@ -85,6 +85,12 @@ from = ["scan_in"]
 to = ["u_quarter*.scan_in"]
 reason = "the partitions' flops take scan_in only while scan_en is 1, and scan_en is held at 0 in functional operation"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester sets scan_en before the shift clocks start and holds it through the shift; constraints/tsp_shift.sdc bounds its paths into the reg_clk flops to the shift period less the trees' difference"
+
 # Power on the sustained traffic alone, as for the partition
 # The workload first loads the tables through the register port, so only its 400 events count.
 [power]
