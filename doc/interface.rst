@@ -133,7 +133,7 @@ After ``rst_n`` the block is idle and ignores all stub inputs until ``stub_strob
    * - ``stub_strobe`` low in slot 0 of a running event
      - The event starts anyway, and its header has the flag ``strobe_missing``. ``STATUS.strobe_missing`` is set.
    * - ``stub_valid[L]`` in a slot whose parity is not L mod 2
-     - The stub is dropped (no vote, not stored, not counted), and the event header has the flag ``parity_error``. ``STATUS.parity_error`` is set, and so is bit L of ``PARITY_ERRORS`` (release 2.2).
+     - The stub is dropped (no vote, not stored, not counted), and the event header has the flag ``parity_error``. ``STATUS.parity_error`` is set, and so is bit L of ``PARITY_ERRORS`` (release 2.3).
    * - Stubs or strobe while the ``clk`` domain is in reset, or idle before the first strobe
      - Ignored. No flag is set.
 
@@ -361,7 +361,7 @@ Register map
    * - 0xF28
      - ``PARITY_ERRORS``
      - read, write 1 to clear
-     - sticky flags: bit L (0 to 7) for a stub of layer L in a slot of the wrong parity, 0 at ``[31:8]`` (release 2.2)
+     - sticky flags: bit L (0 to 7) for a stub of layer L in a slot of the wrong parity, 0 at ``[31:8]`` (release 2.3)
 
 A shift written outside -2 to +2 is stored as the nearest of -2 and +2 and reads back so. Bits that a table does not hold read 0 and are ignored on write. A write to ``ID``, ``EVENTS`` or ``LAYER_STUBS`` is ignored without error. Every other address is unmapped. The tables (``ROAD_MAP``, ``SHIFT``, ``WINDOW``) have no reset value and keep their contents through both resets. ``STATUS`` and ``EVENTS`` are cleared by ``rst_n``.
 
@@ -371,7 +371,7 @@ A shift written outside -2 to +2 is stored as the nearest of -2 and +2 and reads
 
 A stub is counted when its valid bit is set in a slot of its layer's parity while an event runs. These are exactly the stubs that the event header counts and that the block stores for the stub words. A stub in a slot of the wrong parity, or one that comes while the block waits for its first strobe, is not counted. The counters are cleared by ``rst_n`` and keep their values through ``reg_rst_n``.
 
-``PARITY_ERRORS`` exists from release 2.2 on. Earlier releases answered 0xF28 with ``reg_error``, as an unmapped address. Every other address and every port behaves as in release 2.1, cycle for cycle.
+``PARITY_ERRORS`` exists from release 2.3 on. Earlier releases answer 0xF28 with ``reg_error``, as an unmapped address. Every other address and every port behaves as in release 2.2, cycle for cycle.
 
 Bit L of ``PARITY_ERRORS`` is set when ``stub_valid[L]`` is set in a slot whose parity is not L mod 2 while an event runs. This is exactly the condition under which the stub sets ``STATUS.parity_error`` and the flag ``parity_error`` of its event header, so a stub that comes while the block waits for its first strobe sets no bit. A write clears the bits in which its data holds a 1 and leaves the others. The bits are cleared by ``rst_n`` and keep their values through ``reg_rst_n``, as ``STATUS`` does.
 

@@ -1,4 +1,4 @@
-# Release 2.2: PARITY_ERRORS, patched copies of the RTL, the model and the bench
+# Release 2.3: PARITY_ERRORS, patched copies of the RTL, the model and the bench
 
 # rtl/ and tb/ stay as released. make applies the patches of eco/parity_errors to copies under
 # $(PARITY_DIR), and the patched bench runs every test of the locked bench and its own.
@@ -48,14 +48,14 @@ endef
 parity-sim: $(PARITY_DIR)/src/rtl/tsp.sv
 	@$(call parity_run,$(PARITY_DIR)/src,$(PARITY_DIR)/sim,parity-sim,$(PARITY_TESTS)) exit $$failed
 
-# The new tests on release 2.1's RTL with the patched model and bench, where 0xF28 is unmapped
+# The new tests on release 2.2's RTL with the patched model and bench, where 0xF28 is unmapped
 # and they must fail
 parity-sim-bad: $(PARITY_DIR)/src/rtl/tsp.sv
 	@rm -rf $(PARITY_DIR)/bad; mkdir -p $(PARITY_DIR)/bad/src
 	@cp -r rtl $(PARITY_DIR)/bad/src/rtl; cp -r $(PARITY_DIR)/src/tb $(PARITY_DIR)/bad/src/tb
 	@$(call parity_run,$(PARITY_DIR)/bad/src,$(PARITY_DIR)/bad/sim,parity-sim-bad,parity:1) \
 	if [ $$failed -eq 1 ] && grep -q "BENCH FAIL" $(PARITY_DIR)/bad/sim/parity.1.log; then \
-	    echo "parity-sim-bad: the new tests fail on release 2.1's RTL, as they must"; \
+	    echo "parity-sim-bad: the new tests fail on release 2.2's RTL, as they must"; \
 	else \
-	    echo "parity-sim-bad: FAIL the new tests do not fail on release 2.1's RTL"; exit 1; \
+	    echo "parity-sim-bad: FAIL the new tests do not fail on release 2.2's RTL"; exit 1; \
 	fi

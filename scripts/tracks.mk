@@ -1,6 +1,6 @@
 # Free routing tracks of the routed top
 
-# Release 2.2 routes eight wires on met2 to met4, with met5 held, from the mouths of channels A
+# Release 2.3 routes eight wires on met2 to met4, with met5 held, from the mouths of channels A
 # and B through the column gap to u_config's response register. The routed top must leave twice
 # that many tracks free along the way.
 TRACKS_DIR = $(BUILD)/checks/tracks

@@ -43,7 +43,7 @@
 +      misplaced_now = '0;
 +    endfunction
 +
-+    // Read and clear PARITY_ERRORS (release 2.2)
++    // Read and clear PARITY_ERRORS (release 2.3)
 +    function logic [31:0] parity_errors_word();
 +      return {24'd0, parity_errors};
 +    endfunction

@@ -74,7 +74,7 @@ diff -ru a/rtl/tsp_config.sv b/rtl/tsp_config.sv
      end
    end
  
-+  // Set and clear the parity errors of each layer, setting first (release 2.2)
++  // Set and clear the parity errors of each layer, setting first (release 2.3)
 +  // Only rst_n resets them, as it does the status flags, so they keep their value through reg_rst_n.
 +  assign parity_clear = (first_step && is_parity && access_write) ? access_wdata[LAYERS-1:0] : '0;
 +
@@ -93,7 +93,7 @@ diff -ru a/rtl/tsp_config.sv b/rtl/tsp_config.sv
    // which are all zero when read_stubs is set.
    assign stubs_read = read_stubs ? layer_stubs[access_address[2:0]] : 32'd0;
  
-+  // Select the parity errors (release 2.2)
++  // Select the parity errors (release 2.3)
 +  // The decode of the held address stands in for a registered select, which would cost a ninth
 +  // flip-flop. Every other source is zero at 0xF28.
 +  assign parity_read = is_parity ? {24'd0, parity_errors} : 32'd0;
@@ -124,7 +124,7 @@ diff -ru a/rtl/tsp_input.sv b/rtl/tsp_input.sv
    assign misplaced = running & strobe_q & (slot != 5'd0);
    assign missing = running & ~strobe_q & (slot == 5'd0);
 -  assign parity_error = in_event & (|(valid_q & (odd_slot ? 8'h55 : 8'hAA)));
-+  // The flag of each layer also sets its bit of the parity errors (release 2.2)
++  // The flag of each layer also sets its bit of the parity errors (release 2.3)
 +  assign layer_parity_error = {LAYERS{in_event}} & valid_q & (odd_slot ? 8'h55 : 8'hAA);
 +  assign parity_error = |layer_parity_error;
    assign flag_set = {parity_error, missing, misplaced};
