@@ -83,6 +83,9 @@ Continuous integration
    * - ``gating``
      - ``make gating-sim gating-sim-bad``
      - the clock-gating bench passes on the RTL and fails on its two faulty copies (section Clock gating)
+   * - ``shift-write``
+     - ``make shift-write-sim shift-write-sim-bad``
+     - every record under a ``SHIFT`` write swept across an event is that of the old or of the new value, and the bench fails on confirmation registers that load in every cycle (section SHIFT writes during an event)
 
 The sign-off command reads ``signoff/pending`` itself and reports ``SIGNOFF OPEN`` when everything that failed is listed there. The project's own checks have the keys ``equiv_final_quarter``, ``equiv_final_top``, ``scan_shift_sim``, ``four_state_sim``, ``flat_timing`` and ``targets``. A failing check whose key is listed does not stop CI and is counted as skipped, and a passing check whose key is still listed is reported, because its row must then be removed.
 
@@ -175,7 +178,7 @@ A run fails when an input is missing, when a timed driver lacks parasitics, when
    * - ``ghost <from>-><to>``
      - bits, worst setup and worst hold slack of the ghost paths in one direction
 
-Each run also writes the worst setup and hold path of every class of path into ``<mode>_<corner>.classes``, with the paths in full in ``<mode>_<corner>.class_paths.rpt``. The classes are the ghost paths, the vote broadcast, the configuration bus, the candidates, the road-map and hit-buffer reads, the SRAM writes, both directions of the register port's crossing, the stub inputs, the track outputs, the register port's own ports, the resets, the readout and the partitions' insides, and in ``shift`` the scan inputs and outputs. A class that no path reaches fails the run, because its pattern is then wrong. With the register port's input delays deleted from the constraints, ``func_ss_100C_1v60`` failed with ``no path in class register_port_inputs``. ``runs/margins.rst`` gives the classes of the signed-off layouts.
+Each run also writes the worst setup and hold path of every class of path into ``<mode>_<corner>.classes``, with the paths in full in ``<mode>_<corner>.class_paths.rpt``. The classes are the ghost paths, the vote broadcast, the configuration bus, the candidates, the road-map and hit-buffer reads, the SRAM writes, both directions of the register port's crossing, the stub inputs, the track outputs, the register port's own ports, the resets, the readout and the partitions' insides, and in ``shift`` the scan inputs and outputs and ``scan_en`` (class ``scan_enable``, from release 2.2). A class that no path reaches fails the run, because its pattern is then wrong. With the register port's input delays deleted from the constraints, ``func_ss_100C_1v60`` failed with ``no path in class register_port_inputs``. ``runs/margins.rst`` gives the classes of the signed-off layouts.
 
 The ``func`` runs also measure what the top gives each copy's port groups, in ``func_<corner>.port_figures``, with the worst path behind each figure in ``func_<corner>.port_paths.rpt``. The port budget check of section Port budgets judges them. With ``FLAT_TRACE`` set to pairs of a pin and an endpoint, each run also reports those paths in full in ``<mode>_<corner>.trace.rpt``, for tracing a change between two layouts with ``scripts/path_diff.py``.
 
@@ -510,6 +513,17 @@ It prints ``BENCH PASS`` only when every check passed and each saw enough, for e
     BENCH FAIL stub-word queue not both clocked and idle; check 2 failed 24592 times;
 
 The bench reads the SRAM models' latched chip selects, so check 1 rests on ``tb/macros``. It is not an ``[[extra_bench]]``, because it reaches inside the design.
+
+SHIFT writes during an event
+----------------------------
+
+``tests/cases/shift_write_tb.sv`` was written from the interface document's rule for a ``SHIFT`` write while an event uses the table (section Accesses that meet the pipeline). It drives only the top's pins and takes the two legal records of each case from the reference model (``tb/tsp_model.sv``), computed once with the old and once with the new table. The road maps give every layer offset 0 in Pt bin 6 for module 6, bend 8, and each case places a run of roads across one quarter boundary (q0/q1, q1/q2 or q2/q3): two roads, with the lower quarter's entry changed between 0,0,0 and -2,-2,-2, or three roads, with the upper quarter's entry changed between 0,0,0 and +2,+2,+2, each in both directions, 12 cases in all. For each case the bench samples the write's ``reg_req`` in every cycle from -8 to +12 after slot 27 of the event, starting each point from a reset of the ``clk`` domain, and requires every record to equal the old or the new one word for word, the two to differ, and both to occur in the sweep. It prints one line per case and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+``make shift-write-sim`` runs it, four-state, on ``rtl/`` in about 2 s: in every case the records are the new value's up to +1 and the old value's from +2. ``make shift-write-sim-bad`` runs it on a copy whose confirmation registers load in every cycle (``if (capture)`` in ``quarter_triplet.sv`` made ``if (1'b1)``, the behaviour of release 2.1), and it failed at +2 in all 12 cases::
+
+    BENCH FAIL first mismatch: case 1 (q0/q1 two roads, 0x806 from 0x000 to 0x666), sweep point +2: got tracks at none, word +19 4004010000000000; legal tracks at 15, word 4004810000000000 (old value), or at 16, word 4004810000000000 (new value)
+
+The bench runs zero-delay RTL with one phase of ``reg_clk`` against ``clk``, one entry at a time in one Pt bin, and writes that meet events 1 and 4 after a reset. It does not check the records of the empty events between them.
 
 Power target
 ------------
