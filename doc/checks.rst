@@ -644,4 +644,4 @@ Not checked yet
 ---------------
 
 * The project's floorplan check does not trace signal wires through the keep-out. The obstruction on li1 to met4 keeps the router out, and the sign-off command's routing check traces every wire.
-* The top's static drop is judged with 11.3 mW for each partition copy, the busiest copy's measured power on the sustained workload rounded up (``runs/power.rst``), because the partition's timing view carries no power. The targets fail if the partition's sign-off report gives more, or more than 2% less. The top's own cells take default activity in that analysis, and the SRAMs 6 mW each.
+* The top's static drop is judged with 10.93 mW for each partition copy, the busiest copy's measured power on the sustained workload in release 2.2's partition sign-off (10.921 mW) rounded up, because the partition's timing view carries no power. The targets fail if the partition's sign-off report gives more, or more than 2% less. The top's own cells take default activity in that analysis, and the SRAMs 6 mW each.

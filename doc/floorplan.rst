@@ -459,7 +459,7 @@ Each stage is a script in ``flow/`` for the layout tool (see ``tools/README.rst`
      - early sign-off on the placed DEF
      - ``build/signoff_early_tsp``
 
-A session reads one corner only (``CORNER``, with ``CORNER_LIB`` for the cells), so a fast view never takes a slow clock-to-output. ``ir-tsp`` takes the partition's power from ``QUARTER_POWER_MW`` (11.3 mW by default, ``runs/power.rst``).
+A session reads one corner only (``CORNER``, with ``CORNER_LIB`` for the cells), so a fast view never takes a slow clock-to-output. ``ir-tsp`` takes the partition's power from ``QUARTER_POWER_MW`` (10.93 mW by default, release 2.2's partition sign-off figure of 10.921 mW rounded up).
 
 Results of the current build
 ----------------------------

@@ -32,10 +32,10 @@ clock-tsp: $(TSP)/htree/htree.odb $(TSP)/htree/clock_$(FAST_CORNER).txt
 	@grep -h "^Clock report" $(TSP)/htree/htree.log $(TSP)/htree/clock_$(FAST_CORNER).log
 
 # Static drop at the typical corner
-# Each partition copy counts the busiest copy's power on the sustained workload, 11.277 mW
-# from the partition's sign-off power check (runs/power.rst), rounded up. The targets fail
+# Each partition copy counts the busiest copy's power on the sustained workload, 10.921 mW
+# from the partition's sign-off power check of release 2.2, rounded up. The targets fail
 # when the partition's sign-off report gives more, or more than 2% less.
-QUARTER_POWER_MW ?= 11.3
+QUARTER_POWER_MW ?= 10.93
 
 $(TSP)/ir/inputs.sha: $(TSP_FINAL).odb flow/tsp_ir.tcl $(TSP_LOAD) FORCE
 	$(call stamp,QUARTER_POWER_MW)

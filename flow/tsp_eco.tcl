@@ -81,6 +81,26 @@ foreach line $lines {
                 -buffer_name eco_buffer -net_name eco_buffer
             incr fixes
         }
+        leaf {
+            # A new leaf of the tree: the buffer takes the pins off their leaf net and is driven
+            # by the net that drives that leaf's buffer, so the pins gain no stage of delay.
+            lassign [lrange $line 2 4] cell x y
+            set driver ""
+            foreach pin [[$iterm getNet] getITerms] {
+                if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+            }
+            if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+                error "eco: the net of [lindex $line 1] has no buffer driving it, for the fix '$line'"
+            }
+            set parent [[$driver findITerm A] getNet]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [split [lindex $line 1] ,]] \
+                -location [list $x $y] -buffer_name eco_leaf -net_name eco_leaf]
+            set input [[$block findInst [get_full_name $buffer]] findITerm A]
+            $input disconnect
+            $input connect $parent
+            puts "eco: [get_full_name $buffer] drives [lindex $line 1] from [$parent getName]"
+            incr fixes
+        }
         resize {
             set inst [$iterm getInst]
             $inst setDoNotTouch 0
