@@ -112,7 +112,7 @@ for target in floorplan-tsp pdn-tsp place-tsp check-tsp early-tsp htree-tsp cts-
     step "$target" make "$target" THREADS="$threads"
 done
 
-# Release 1.0's partition layout, unchanged, and the comparison's failure on a moved cell
+# The partition's layout of release 2.2, and the comparison's failure on a moved cell
 step layout-digest make layout-digest layout-digest-bad
 
 # Port budgets of release 1.2 in the partition's own sign-off, which fails on release 1.0's constraints
