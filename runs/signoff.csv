@@ -9,14 +9,14 @@ tsp,core_area_um2,5.75726e+06
 tsp,die_area_um2,5.8564e+06
 tsp,excepted_endpoints,757
 tsp,exceptions,15
-tsp,hold_slack_ns,0.027061
+tsp,hold_slack_ns,0.04517
 tsp,max_delays_ns,38.91
 tsp,period_ns,8.91
-tsp,power_mw,155.523
-tsp,setup_slack_ns,0.14171
+tsp,power_mw,155.507
+tsp,setup_slack_ns,0.144071
 tsp,synth_cells,24318
 tsp,timed_endpoints,36809
-tsp,wire_length_um,3.8176e+06
+tsp,wire_length_um,3.81741e+06
 tsp_counters,bench_event_interval,28
 tsp_counters,bench_header_latency,20
 tsp_counters,bench_record_latency,46
