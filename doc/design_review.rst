@@ -251,7 +251,7 @@ The plan of release 2.0 brings the layer counters into the RTL, gates the clocks
 Review of the release 2.1 plan
 ------------------------------
 
-The plan of release 2.1 puts spare cells into the top's base for metal-only fixes and brings the routed skew back down, and release 2.2 then adds a register by a metal-only ECO on release 2.1's routed top. It was reviewed in the same way, against the requirements, the plan, the interface and floorplan documents, the input stage and ``u_config`` RTL, the place, scan and tie scripts and the routing records, before the spares were placed. Finding S4 concerns release 2.2's bench. These items are S1 to S3 of this review, not those of the first review above.
+The plan of release 2.1 puts spare cells into the top's base for metal-only fixes and brings the routed skew back down, and a later release, now 2.3, then adds a register by a metal-only ECO on a routed top with spares. It was reviewed in the same way, against the requirements, the plan, the interface and floorplan documents, the input stage and ``u_config`` RTL, the place, scan and tie scripts and the routing records, before the spares were placed. Finding S4 concerns release 2.3's bench. These items are S1 to S3 of this review, not those of the first review above.
 
 .. list-table::
    :header-rows: 1
@@ -268,17 +268,17 @@ The plan of release 2.1 puts spare cells into the top's base for metal-only fixe
      - The place stage creates every island before the first global placement and fixes it (``flow/spares.tcl``): flops with ``CLK`` on ``clk``, ``SCE`` on ``scan_en`` and ``D`` tied, so the stitch takes them into the chains, and gates with their inputs tied and outputs open, kept from repair and sizing. The tie step skips the islands' own tie cells.
      - ``make spares-check`` on release 2.1's routed top (counts by type and island against ``flow/spare_plan.txt``, places, ties, chains), and ``make spares-check-bad``, where it fails on a copy over which the tie step ran.; both run in ``make signoff`` and CI
    * - S2
-     - The 15 ``clk`` chains hold 6,675 flops, so the 450-flop limit leaves room for at most 75 spare flops, one or two per island. Release 2.2 needs 8 flops beside the response register, and each long wire must end at a strong buffer for the antenna rule (a 1 mm met3 hop into a nand2_1 input has a ratio of about 6,465, against a limit of 2,609 to 4,026 with a driver's diffusion). With 75 spares every chain is exactly 450, and the stitch, which cuts only between whole synchronizer units, can come out at 451.
+     - The 15 ``clk`` chains hold 6,675 flops, so the 450-flop limit leaves room for at most 75 spare flops, one or two per island. Release 2.3 needs 8 flops beside the response register, and each long wire must end at a strong buffer for the antenna rule (a 1 mm met3 hop into a nand2_1 input has a ratio of about 6,465, against a limit of 2,609 to 4,026 with a driver's diffusion). With 75 spares every chain is exactly 450, and the stitch, which cuts only between whole synchronizer units, can come out at 451.
      - high
      - Two islands around the response register hold 6 flops, 3 buf_8 and 3 buf_16 each, every island of channels A and B holds 2 buf_8 and 2 buf_16, and the top has 56 spare flops in all (``doc/floorplan.rst``, Spare cells).
      - ``make spares-check`` (counts by type and island, at least 10 flops and 10 strong buffers in the response islands, at least 4 strong buffers in each channel island, at most 70 flops) and the chain lengths of ``make targets``
    * - S3
-     - Nothing holds met5, so a metal-only fix can change the LEF, and "only the touched nets" cannot be checked. With met5 held, release 2.2's eight wires need met2 to met4 tracks where channel A meets the column gap, where release 2.0's layout had 2 free tracks between channel A and the response register.
+     - Nothing holds met5, so a metal-only fix can change the LEF, and "only the touched nets" cannot be checked. With met5 held, release 2.3's eight wires need met2 to met4 tracks where channel A meets the column gap, where release 2.0's layout had 2 free tracks between channel A and the response register.
      - medium
-     - The top's routing keeps a met3 band along channel A and a met2 strip, clear of cells, up the column gap from channel A to 90 um past the write channel, and gives the tracks back before the final database (``flow/tsp_reserve.tcl``). The met5 part of the finding is release 2.2's sign-off configuration.
+     - The top's routing keeps a met3 band along channel A and a met2 strip, clear of cells, up the column gap from channel A to 90 um past the write channel, and gives the tracks back before the final database (``flow/tsp_reserve.tcl``). The met5 part of the finding is release 2.3's sign-off configuration.
      - ``make tracks-check`` on release 2.1's routed top (at least 16 free tracks in every window of the path), and ``make tracks-check-bad``, where it fails on a copy with the gap blocked.; both run in ``make signoff`` and CI, and release 2.1's top has 21 free tracks at the narrowest window
    * - S4
      - A clear acts in the ``clk`` cycle in which the write reaches the ``clk`` side, which the ports cannot see and which moves with the phase of the two clocks. A clear-wins design that meets a misplaced stub in that cycle reads 0, exactly as the set-wins design does for a stub one cycle earlier, so a test of "set and clear in one cycle" written from the interface document cannot fail.
      - low
-     - The rule of ``PARITY_ERRORS`` (release 2.2) is stated at the ports: a misplaced stub presented before the clearing write's ``reg_req`` rises is cleared, one presented after its ``reg_ack`` rises leaves its bit set, and in between the order is free (``doc/interface.rst``, Accesses that meet the pipeline). "Set wins" stays in the specification as the design's choice.
+     - The rule of ``PARITY_ERRORS`` (release 2.3) is stated at the ports: a misplaced stub presented before the clearing write's ``reg_req`` rises is cleared, one presented after its ``reg_ack`` rises leaves its bit set, and in between the order is free (``doc/interface.rst``, Accesses that meet the pipeline). "Set wins" stays in the specification as the design's choice.
      - the patched bench's ``test=parity`` (``make parity-sim``), which presents misplaced stubs in every cycle from 4 before to 46 after the clearing write's ``reg_req`` and checks both bounds, and which fails on release 2.1's RTL (``make parity-sim-bad``)

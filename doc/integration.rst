@@ -206,7 +206,7 @@ The drop limit is 3% of 1.8 V per rail, for both levels of the block together (`
      - 0.1% (1.8 mV)
      - 3% less 2.9%
 
-The block's budget leaves only 0.1% to your grid. The measured drop leaves about 2.5%, but that figure is a static estimate at the typical corner, in which each SRAM is taken at 6 mW, each partition at 11.3 mW and the top level's cells at default activity. Dynamic drop was not analysed.
+The block's budget leaves only 0.1% to your grid. The measured drop leaves about 2.5%, but that figure is a static estimate at the typical corner, in which each SRAM is taken at 6 mW, each partition at 10.93 mW and the top level's cells at default activity. Dynamic drop was not analysed.
 
 Keep-out for the monitor
 ------------------------
@@ -531,7 +531,7 @@ Release 1.2
 
 Release 1.2 changes no layout. ``make layout-digest`` and ``make layout-digest-eco`` show that the DEF and GDS that make builds are those of the builds of release 1.0 and of release 1.1. The views are built from those databases by the same scripts and constraints as before, so you keep the views of release 1.0, or of release 1.1 if you take the layer counters. The views themselves were not compared with the released files, only read back as before. The block's own port budgets of section Port budgets are unchanged.
 
-What changes is the split of the cycle between the top level and the partition ``tsp_quarter`` inside the block (``doc/partition_budgets.rst``, Release 1.2 split). The max budgets of the configuration inputs, ``cfg_rdata`` and the candidates rise to 4.65, 6.15 and 5.75 ns, so that the routed tops of both releases meet every partition budget, and release 1.0's partition meets them in its own sign-off (``signoff/tsp_quarter_budgets.toml``). If you or a later release change the partition, the change must be signed off against ``constraints/tsp_quarter_budgets.sdc``. A partition that meets them keeps the port paths of both tops in time, because both tops are within the same budgets. The partition's own flow still reads release 1.0's budgets in ``constraints/tsp_quarter_func.sdc``, so that make rebuilds the released databases.
+What changes is the split of the cycle between the top level and the partition ``tsp_quarter`` inside the block (``doc/partition_budgets.rst``, Release 1.2 split). The max budgets of the configuration inputs, ``cfg_rdata`` and the candidates rise to 4.65, 6.15 and 5.75 ns, so that the routed tops of both releases meet every partition budget, and release 1.0's partition meets them in its own sign-off (``signoff/tsp_quarter_budgets.toml``). If you or a later release change the partition, the change must be signed off against ``constraints/tsp_quarter_budgets.sdc``. A partition that meets them keeps the port paths of both tops in time, because both tops are within the same budgets. At release 1.2 the partition's own flow still read release 1.0's budgets in ``constraints/tsp_quarter_func.sdc``, so that make rebuilt the released databases. From release 2.2, which lays the partition out again, the flow reads release 1.2's.
 
 Release 2.0
 -----------
@@ -557,6 +557,18 @@ Release 2.1 keeps release 2.0's RTL and lays the top out anew with spare islands
 - Scan. The top holds 6,820 scan flops: 6,731 on its ``clk`` chains 40 to 54 (448 or 449 flops each, the spare flops included) and 89 on chain 55 (``reg_clk``). The chains' contents and order changed, so test patterns must be generated again. The shift simulation passed all 56 chains on the routed netlists (``make scan-top-sim``).
 - Clock. The trees are built from clkbuf_4, clkbuf_8 and clkbuf_16 and balanced again on the routed wires. Over all ``clk`` flops of both levels the skew is 0.566 ns at ``ss_100C_1v60`` and the insertion delay 5.738 ns (``make flat-timing``).
 - Power. The spare flops are clocked in every cycle; their share and the block's figure are in the power record (``runs/power_gating.rst``, Release 2.1).
+
+Release 2.2
+-----------
+
+Release 2.2 mends a hazard of the partition: a ``SHIFT`` write during an event could lose or double a track at a quarter boundary, because the two quarters judged one run of roads with two values of the entry. Each partition now confirms an event's roads once, at +6 (``doc/specification.rst``, Ghost exchange). It also times ``scan_en`` in shift. The partition and the top are laid out again, the partition in its frozen outline with release 1.2's budgets in its flow, the top in release 1.0's outline, pins and macro and partition placement. For the chip, it changes the following.
+
+- Footprint and pins stay. The abstract has release 1.0's outline and every pin (``make pins-check``). Take the new ``tsp.lef``, whose obstructions follow the new wiring.
+- Views to replace. Replace the GDS, the LEF, both netlists, the parasitics, the timing models and the constraints with those of ``make views-tsp``. The register map, the ports and the cycle counts at the ports are release 2.1's.
+- Scan enable. The shift constraints time ``scan_en`` against ``clk`` with its budget of 10.0 ns max and 0.0 ns min, and its paths into the ``reg_clk`` flops within 30 ns (section Port budgets). Run both clocks in phase in shift.
+- Scan. The chains' contents changed with the new layouts, so test patterns must be generated again. The lengths are those of release 2.1: each partition holds 3,145 scan flops on its ten chains (315 or 314 flops), and the top 6,731 on chains 40 to 54 (448 or 449 flops) and 89 on chain 55. The shift simulation passed all 56 chains on the routed netlists (``make scan-top-sim``) and the partition's ten on its own (``make scan-quarter-sim``).
+- Clock and timing. Over all ``clk`` flops of both levels the insertion delay is 5.703 ns at ``ss_100C_1v60`` with a skew of 0.686 ns against the limit of 0.8 ns, and 2.076 ns with 0.235 ns at ``ff_n40C_1v95`` (``make flat-timing``). Flat timing across both levels leaves +0.037 ns of setup at ``ss_100C_1v60`` and +0.041 ns of hold at ``ff_n40C_1v95``; the top's sign-off with the partition's timing views gives +0.144 and +0.045 ns. Every port group of the four copies is within the partition's budgets, the closest the vote inputs of ``u_quarter2`` with 0.137 ns to spare.
+- Power. Sign-off's power check gives 155.507 mW for the block on the sustained workload at ``tt_025C_1v80``, against 157.370 mW for release 2.1, with 10.921 mW for each partition copy against 11.277 mW. The static drop of both levels added is 0.242% on VDD and 0.244% on VSS (``make targets``).
 
 Not checked
 -----------

@@ -250,6 +250,6 @@ The minimum budgets and the other groups stay as they are. Every minimum at the 
 
 The top's figures are the worst of the four copies, from the budget checks of the clean run in ``runs/signoff_clean.rst``, Release 1.2. Each copy's figures at both corners are listed in ``runs/partition_budgets.rst``, Figures of every group. The partition's slack is its worst on each group in ``make flat-timing-quarter``, which times release 1.0's partition database against ``constraints/tsp_quarter_budgets.sdc`` in the same run (``func_<corner>.port_slack``). The top's margin is the budget less the worse top's figure, and the partition's margin is its setup slack at the slow corner. The windows were 4.453 to 4.871 ns for the configuration inputs, 5.452 to 6.836 ns for ``cfg_rdata`` and 5.332 to 6.127 ns for the candidates, from the partition's slack of 0.871, 2.836 and 1.127 ns at release 1.0's budgets. Those three come from ``make flat-timing-quarter`` on release 1.0's constraints in the clean run of release 1.0 (``runs/margins.rst``, Partition alone, with its port budgets), and the clean run of release 1.1 gave the same.
 
-The partition's own sign-off against these budgets is ``signoff/tsp_quarter_budgets.toml``, which reads release 1.0's partition database and ``constraints/tsp_quarter_budgets.sdc`` and restates the budgets, driver and load. Its setup slack is +0.247 ns, against +0.442 ns at release 1.0's budgets, and its hold slack is unchanged at +0.086 ns. Its ``sdc`` check fails when the configuration names release 1.0's constraints, since their budgets are below those it restates.
+The partition's own sign-off against these budgets is ``signoff/tsp_quarter_budgets.toml``, which reads the partition database that make builds and ``constraints/tsp_quarter_budgets.sdc`` and restates the budgets, driver and load. On release 1.0's partition its setup slack was +0.247 ns, against +0.442 ns at release 1.0's budgets, with hold unchanged at +0.086 ns. Release 2.2's partition, laid out with these budgets in its flow, has +0.485 ns setup against them, +0.543 ns at release 1.0's budgets, and +0.074 ns hold. Its ``sdc`` check fails when the configuration names release 1.0's constraints, since their budgets are below those it restates.
 
 A later change to the partition must meet these budgets in its own sign-off. From release 2.2, which lays the partition out again, its flow and timing views read ``constraints/tsp_quarter_budgets.sdc``. ``constraints/tsp_quarter_func.sdc`` keeps release 1.0's budgets for ``signoff/tsp_quarter.toml``.

@@ -466,3 +466,5 @@ The RTL is frozen from commit ``3a9471b`` on, with ``PHI0_BINS`` = 16 and this o
 An RTL change after the freeze needs a reason from a report, a review or a failing test, and its commit names that reason.
 
 Release 2.0's RTL, with the layer counters and the clock gates, is frozen from commit ``f1a516e`` on, with the same outline. Its one change after the first gated RTL (``ddd6fcb``) moved the enable of road-map port 0's gate from ``map_enable`` to ``map_pending``, because the gate's setup failed by 0.226 ns at global route.
+
+Release 2.2's RTL changes the partition alone, at commit ``27ba99e``: the triplet registers load once per event, at +6, because a ``SHIFT`` write during an event could lose or double a track at a quarter boundary (section Ghost exchange). The outline stays.

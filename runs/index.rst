@@ -496,3 +496,63 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - -
      - -
      - ``README.rst``, Using the project (32 minutes, all passed)
+   * - Release 2.2, layout runs q1 to q3 and t1 to t11 in the working build
+     - partition, top
+     - whole sign-off
+     - +0.543, +0.144
+     - 0
+     - +0.074, +0.045
+     - 0
+     - 0
+     - 212,446, 466,351 (sign-off's count)
+     - ``release_2_2.rst``, Layout runs
+   * - Release 2.2, clean ``make signoff`` of aa8aafd (t10's layout)
+     - partition, top, partition at release 1.2's budgets
+     - whole sign-off, project checks
+     - +0.543, +0.142, +0.485
+     - 0
+     - +0.074, +0.027, +0.074
+     - 0
+     - 0
+     - 212,446, 466,351, 212,446 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.2 (three SIGNOFF PASS; ``make targets`` failed on skew 0.913 ns and the partition power of the drop analysis)
+   * - Release 2.2, clean ``make signoff`` of 46e11db
+     - partition, top, partition at release 1.2's budgets
+     - whole sign-off, project checks
+     - +0.543, +0.144, +0.485
+     - 0
+     - +0.074, +0.045, +0.074
+     - 0
+     - 0
+     - 212,446, 466,351, 212,446 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.2
+   * - Release 2.2, ``signoff run --release`` on the clean build of 46e11db
+     - top
+     - release bars
+     - +0.144
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 466,351 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.2
+   * - Release 2.2, ``signoff run --release`` of the partition on the clean build of 46e11db
+     - partition
+     - release bars
+     - +0.543
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 212,446 (sign-off's count)
+     - ``signoff_clean.rst``, Release 2.2
+   * - Release 2.2, CI from a fresh clone of 1fea15e (6 threads)
+     - both levels
+     - CI's 38 steps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff_clean.rst``, Release 2.2 (43 minutes, all passed)

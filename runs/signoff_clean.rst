@@ -274,3 +274,66 @@ The two survivors of the draw are those of release 2.0 (survivors 11 and 103), c
 ``signoff run signoff/tsp.toml --release`` was then run on the clean run's build, in the moved clone beside the locked limits, with 8 threads: ``SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults``, exit 0, with the figures of the run above. The partition's layout is release 1.0's, whose own release run passed at ``7018c3b``, so it was not run again with ``--release``.
 
 CI was run from another fresh clone of commit ``165222a``, whose flow and checks equal those of ``9cb7c1d``, with an empty ``HOME``, beside this run: 37 steps passed in 36 minutes with 6 threads.
+
+Release 2.2
+-----------
+
+This is the run behind release 2.2. It was made from a fresh clone of commit ``46e11db``, beside the locked limits, with ``build`` an empty link to a folder under ``/var/cache``, by one command::
+
+    make signoff THREADS=8
+
+It started at 05:13 UTC on 2026-12-26 and finished at 06:12 UTC, after 59 minutes, with exit 0. CI ran beside it from another fresh clone. It rebuilt both levels from the RTL to GDS with the partition's views and the top's hand-off views, ran the whole sign-off of ``tsp_quarter``, ``tsp`` and ``tsp_quarter_budgets`` without ``--record``, so that the record check compared each with ``runs/signoff.csv`` (recorded from the working build of the same layout, ``runs/release_2_2.rst``, run t11), and then every project check. The excerpts in ``runs/excerpts/signoff_release_2_2.txt``, ``power_release_2_2.txt``, ``clock_gates_release_2_2.txt`` and ``spares_release_2_2.txt`` were written by ``scripts/release_excerpts.sh``.
+
+::
+
+    SIGNOFF PASS tsp_quarter: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tsp_quarter_budgets: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    signoff: 59 minutes, exit 0
+
+The clone stood beside the locked limits, so the ``lock`` check compared each configuration with them and passed. All 29 project checks passed, the ``SHIFT``-write bench and its failure on a bad copy among them. The partition's DEF and GDS have the digests of ``tests/cases/layout_digests_2_2.txt`` (``make layout-digest``), taken from the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsp``, release 2.2
+   * - Partition setup and hold slack, at release 1.0's and release 1.2's budgets (ns)
+     - +0.543 and +0.485, +0.074
+   * - Setup and hold slack, both modes, three corners (ns)
+     - +0.144, +0.045
+   * - Flat setup and hold slack across both levels (ns)
+     - +0.037, +0.041
+   * - Insertion delay and skew over 19,311 ``clk`` flops, ``ss_100C_1v60`` (ns)
+     - 5.703, 0.686 (goal 0.4, missed)
+   * - Standard-cell area, sign-off's count (um2)
+     - 466,351
+   * - Power on the sustained workload (mW)
+     - 155.507
+   * - Static drop, sign-off's own, VDD (%)
+     - 0.264
+   * - Coverage of lines and branches
+     - 99.7%, 98.8%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+   * - Port groups within release 1.2's budgets
+     - 28 of 28, least max margin 0.137 ns (vote inputs of ``u_quarter2``)
+   * - Outline and pins against release 1.0's abstract
+     - equal, 529 pins
+   * - Spare cells
+     - 754 in 46 islands, matching ``flow/spare_plan.txt``
+   * - Free tracks at the narrowest window of the path to the response register
+     - 19
+
+The two survivors of the draw are those of release 2.0 (survivors 11 and 103), caught by the wrap bench and proved equivalent by the miter as there.
+
+``signoff run signoff/tsp.toml --release`` was then run on the clean run's build, in the same clone beside the locked limits, with 6 threads, while the project checks ran: ``SIGNOFF PASS tsp: 31 passed; not applicable: frozen, rebuilt, faults``, exit 0, after 29 minutes, with the figures of the run above. Because release 2.2 lays the partition out again, ``signoff run signoff/tsp_quarter.toml --release`` was run on the same build after it, with 8 threads: ``SIGNOFF PASS tsp_quarter: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults``, exit 0, after 14 minutes.
+
+CI was run from another fresh clone of commit ``1fea15e``, whose flow and checks equal those of ``46e11db`` (which adds only the recorded figures), with an empty ``HOME``, beside this run: 38 steps passed in 43 minutes with 6 threads.
+
+An earlier clean run of release 2.2's first layout, from commit ``aa8aafd`` (run t10 of ``runs/release_2_2.rst``), started at 03:50 UTC and ended after 66 minutes with exit 1. It gave ``SIGNOFF PASS`` for ``tsp_quarter`` (29 checks), ``tsp`` (31) and ``tsp_quarter_budgets`` (29), and 28 of 29 project checks passed; ``make targets`` failed::
+
+    FAIL skew_func_ss_100C_1v60: 0.913 ns over 19311 flops against at most 0.8 (1.391 ns with both derates)
+    FAIL ir_partition_power: the top's solve loads each partition with 11.300 mW, and build/signoff/tsp_quarter/report.json measured 10.921 mW (from 10.921 to 11.140 mW allowed)
+
+CI from a fresh clone of the same commit stopped at the same target. Both causes and their fix are run t11 of ``runs/release_2_2.rst``.
