@@ -546,6 +546,16 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - 0
      - 212,446 (sign-off's count)
      - ``signoff_clean.rst``, Release 2.2
+   * - Release 2.2, CI from a fresh clone of aa8aafd (6 threads, t10's layout)
+     - both levels
+     - CI's 38 steps, stopped at ``targets``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff_clean.rst``, Release 2.2 (25 passed, then ``targets`` failed on skew 0.913 ns and the partition power of the drop analysis, 45 minutes)
    * - Release 2.2, CI from a fresh clone of 1fea15e (6 threads)
      - both levels
      - CI's 38 steps
@@ -556,3 +566,13 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - -
      - -
      - ``signoff_clean.rst``, Release 2.2 (43 minutes, all passed)
+   * - Release 2.2, CI from a fresh clone of 03e8223 (8 threads, documents added to 46e11db)
+     - both levels
+     - CI's 38 steps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``, Using the project (42 minutes, all passed)
