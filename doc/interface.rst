@@ -316,7 +316,7 @@ Handshake
 
 The port uses a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold all four until ``reg_ack`` is high. The block raises ``reg_ack`` for one access, with ``reg_rdata`` and ``reg_error`` valid in the same cycle. You then lower ``reg_req``, and ``reg_ack`` falls at the first rising edge of ``reg_clk`` that samples ``reg_req`` low. A new request may start once ``reg_ack`` is low.
 
-At the rated clocks, ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the one that first samples ``reg_req`` high, or at that edge itself when the request is refused because of a reset (section Resets). A request that is first sampled high at the second edge after the previous ``reg_ack`` rose gets its ``reg_ack`` one edge later, unless the previous access was refused or cut. ``reg_clk`` may stop between accesses, while ``reg_req`` and ``reg_ack`` are low, but not during a reset.
+At the rated clocks, an access that no reset meets ends with ``reg_ack`` at the fourth rising edge of ``reg_clk`` after the one that first samples ``reg_req`` high. A request that is first sampled high at the second edge after the previous ``reg_ack`` rose ends one edge later, at the fifth, unless the previous access was refused or cut. A request that is refused because of a reset (section Resets) gets ``reg_ack`` at the edge that first samples it high. An access that ``rst_n`` meets ends either normally, at the edge given above for an access that no reset meets, or with ``reg_error`` at any edge from the one that first samples ``reg_req`` high to that edge, depending on when the ``clk`` domain's reset state reaches the port through its synchronizer. ``reg_clk`` may stop between accesses, while ``reg_req`` and ``reg_ack`` are low, but not during a reset.
 
 ``reg_error`` high with ``reg_ack`` means that the access was refused or cut by a reset. A read then returns 0. A write then may or may not have taken effect, and must be repeated. Whether it took effect is settled before ``reg_ack`` rises, or, for a write that ``reg_rst_n`` cuts, before the ``reg_clk`` domain leaves reset. An access to an address that the map does not list ends with ``reg_error`` high, without effect.
 
