@@ -89,7 +89,7 @@ reason = "the partitions' flops take scan_in only while scan_en is 1, and scan_e
 scheme = "static"
 from = ["scan_en"]
 modes = ["shift"]
-reason = "the tester sets scan_en before the shift clocks start and holds it through the shift; constraints/tsp_shift.sdc bounds its paths into the reg_clk flops to the shift period less the trees' difference"
+reason = "scan_en may change in any shift cycle, within its budget after a clk edge; the tester runs clk and reg_clk in phase at the 40 ns shift period, and constraints/tsp_shift.sdc bounds its paths into the reg_clk flops to 30 ns, the period less 10 ns for the clk insertion from which the budget counts, so a change settles there before the next reg_clk edge"
 
 # Power on the sustained traffic alone, as for the partition
 # The workload first loads the tables through the register port, so only its 400 events count.
