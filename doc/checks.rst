@@ -578,7 +578,7 @@ The layout digests are taken by ``scripts/layout_digest.py take`` on the build t
 Results
 -------
 
-A run of ``make ci`` from a fresh clone of commit ``1fea15e`` (release 2.2's flow and checks), with an empty build folder and an empty ``HOME``, took 43 minutes with 6 threads, beside the clean ``make signoff`` of ``46e11db`` with 8 threads (``runs/signoff_clean.rst``, Release 2.2). All 38 steps passed; the new step ``shift-write`` took 4 s. The longest were ``quarter-signoff`` (844 s), ``tsp-function`` (595 s) and ``tsp-power`` (310 s). A second run, alone on the machine with CI's default of 8 threads, from a fresh clone of ``03e8223``, which adds only documents to ``46e11db``, passed all 38 steps in 42 minutes.
+A run of ``make ci`` from a fresh clone of commit ``1fea15e`` (release 2.2's flow and checks), with an empty build folder and an empty ``HOME``, took 43 minutes with 6 threads, beside the clean ``make signoff`` of ``46e11db`` with 8 threads (``runs/signoff_clean.rst``, Release 2.2). All 38 steps passed; the new step ``shift-write`` took 4 s. The longest were ``quarter-signoff`` (844 s), ``tsp-function`` (595 s) and ``tsp-power`` (310 s). A second run, alone on the machine with CI's default of 8 threads, from a fresh clone of ``03e8223``, which adds only documents to ``46e11db``, passed all 38 steps in 42 minutes. A third, with 8 threads from a fresh clone of ``7892264``, which changes documents and the text of a crossing's reason, passed all 38 steps in 33 minutes; the longest steps were ``quarter-signoff`` (558 s), ``tsp-function`` (462 s) and ``tsp-power`` (275 s).
 
 A run of ``make ci`` from a fresh clone of commit ``d8ed864``, release 2.0, with an empty build folder and an empty ``HOME``, took 42 minutes with 4 threads, beside the clean ``make signoff`` of the same commit, which took 8 threads of the 15 cores (``runs/signoff_clean.rst``, Release 2.0). All 35 steps passed. The longest were ``quarter-signoff`` (882 s), ``tsp-function`` (652 s) and ``tsp-power`` (276 s).
 

@@ -576,3 +576,23 @@ Each row is a run that decided something. ``signoff.csv`` holds the main figures
      - -
      - -
      - ``README.rst``, Using the project (42 minutes, all passed)
+   * - Release 2.2's RTL, reset sweep over register reads (one-off bench, not kept)
+     - top RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``register_reset_sweep.rst`` (errors at E to E+4, E+1 to E+5 back-to-back; normal ends only at E+4 and E+5)
+   * - Release 2.2, CI from a fresh clone of 7892264 (8 threads, documents and a crossing reason changed)
+     - both levels
+     - CI's 38 steps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``, Using the project (33 minutes, all passed)
